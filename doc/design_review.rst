@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, and later by a second reading of the plan against the requirements. Each
+row below is a fault that was shown with a concrete case, with the fix that
+the specification now carries and the test or run that covers it. The
+column "status" says whether that test or run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The window word held only the two own symbols, so the hII[1] product
+       of symbol 2p needs x[2p-1], which belongs to the partition to the west
+       and is never stored. Storing all four slots needs 74 to 82 bits.
+     - The gradient is estimated on the stored pair. Outer taps take the
+       pair's cross products, centre and cross taps one symbol in turn. The
+       word is 28 + 24 + 8 + 2 = 62 bits.
+     - The bench's runs compare every output with the model bit for bit, so
+       the gradient sums reach the taps exactly (workload, skew).
+   * - R2
+     - high
+     - After reset the engines walk a half that was never written. Random
+       words reach the taps in silicon, and X reaches them in a four-state
+       netlist simulation while the RTL passes.
+     - A filled bit per half, cleared by reset and restart and set at the
+       half's last write. An unfilled half sends sums marked as no update,
+       and the top holds its integrators.
+     - The identity run (taps read every window after reset), gate-level
+       runs from random and all-ones starts, and the four-state check.
+   * - R3
+     - medium
+     - ``rst_n`` reached the top logic through one register and the
+       partitions through two. A packet in the first cycle after release was
+       taken by the top while the partitions marked that cycle as neither
+       data nor overhead. A one-cycle reset could miss the adaptation flops.
+     - Three reset registers to every level's logic. The divider gate is
+       open while any reset copy is asserted. The minimum reset is 6 cycles.
+     - The reset_first_even and reset_first_odd runs (a packet in the first
+       accepted cycle at the minimum length, both divider phases).
+   * - R4
+     - medium
+     - With the log SRAMs on ``clk_adapt``, read k of a burst is ready at
+       edge 4 + 2k but due at edge 8 + k, so the sixth read misses its
+       answer cycle.
+     - Log SRAMs on ``clk``. Packet reads have priority, and the logger
+       holds a pending entry in a one-entry buffer.
+     - The log_burst run (eight back-to-back log reads with logging
+       running).
+   * - R5
+     - medium
+     - A restart set the integrators to identity, but the partitions then
+       committed taps from before the restart, and the sums of fills made
+       with the old taps landed on identity.
+     - The restart flag travels with ``adapt_window``. Every partition
+       commits identity at the restart window, the top discards fills
+       before it, and the loop ignores errors of cycles up to the restart.
+     - The restart run (restart from diverged taps, alone and with
+       ``rst_n``).
+   * - R6
+     - medium
+     - With no skew, gradient noise gave ``hIQ = -4`` and ``hQI = +4``, a
+       rotation that the phase loop followed, so the taps wandered.
+     - Both cross taps take the symmetric part of their gradients, so
+       ``hIQ = hQI`` always and rotation belongs to the phase loop.
+     - The cross run (every tap read shows hIQ equal to hQI).
+   * - R7
+     - medium
+     - A 2.0% share of the 3% drop for the top failed for a realistic bump
+       plan at about 2.2 W/mm2 in a partition.
+     - 0.5% in the partition and 2.5% in the top, with feed points on a
+       40 um grid per rail, VDD and VSS offset by 20 um.
+     - Sign-off's ir check at both levels with those points as sources
+       (not run yet).
+   * - R8
+     - medium
+     - No skew budget between levels. The top's gate delays ``clk_adapt``
+       and the stock tree clocked partition flops 85 ps after the top's, so
+       top-to-partition paths fail hold flat.
+     - Partition registers within 20 ps of the top's, the gated branch
+       within 20 ps of ``clk``, and 20 ps more hold uncertainty between
+       ``clk`` and ``clk_adapt`` in the partition.
+     - The flat timing script at both corners in both modes (not run yet).
+   * - R9
+     - low
+     - Hold buffers at the SRAM inputs and in scan shift were missing from
+       the cell count, about 8% over 117,000 before the tree.
+     - The regfile wrapper ties the write mask high, the floorplan leaves
+       room at each SRAM's pin edge, and cells are counted at placement too.
+     - Cell counts per level at synthesis and first placement in the run
+       table.
+   * - C1
+     - medium
+     - A partition path from a ``clk`` register to a ``clk_adapt`` register
+       (a filled bit to the walk) repaired to 5 ps of setup slack with both
+       clocks aligned fails by 15 ps when the top delivers ``clk_adapt``
+       20 ps early. The partition added the 20 ps to hold only, and the top
+       never sees the partition's internal paths.
+     - The partition's constraints add the 20 ps to the setup uncertainty
+       between ``clk`` and ``clk_adapt`` in both directions as well, and the
+       flat timing script runs setup and hold at the slow and fast corners.
+     - The partition's timing at placement and sign-off, and the flat
+       timing script (not run yet).
+   * - C2
+     - medium
+     - The first fill after a restart began at the restart window S, whose
+       first word was rotated with the phase from before the restart, so two
+       restarts with identical later input could give different taps.
+     - The word of the restart window's first cycle is written as invalid.
+       Every later word of that fill was rotated with the cleared phase and
+       filtered with identity taps.
+     - The restart run, which compares the taps after two restarts with the
+       model.

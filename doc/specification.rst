@@ -1,0 +1,653 @@
+Haslemere-IQSE specification
+============================
+
+Haslemere-IQSE estimates and corrects transmitter IQ skew on the receive side
+of a 200G DP-16QAM coherent DSP at 28 GBd. It sits between carrier recovery
+to the north and the FEC decoder to the south. The chip has four copies of
+the block, and each copy takes eight of the 32 symbols that a polarization
+carries per cycle and adapts on them alone. The block runs at 875 MHz on
+ASAP7 with LVT and RVT cells (no SLVT) and holds about 117,000 placed cells
+and 10 SRAMs.
+
+The block ``iqse`` holds four identical hardened partitions
+``iqse_partition`` (``u_part0`` to ``u_part3`` from west to east) and a top
+level between them. Each partition rotates, filters and slices two symbols of
+each polarization and measures their phase and tap gradients. The top closes
+the phase loop and the tap integrators for all four partitions, decodes
+configuration packets and keeps the log. The ports and registers are given
+in the interface page. This page gives the arithmetic and the cycle
+behaviour, exactly enough to build the reference model and the bench from it.
+
+Numbers
+-------
+
+Every value is two's complement unless it says unsigned. ``>>>`` is an
+arithmetic shift right (a floor division by a power of two). ``sat_n(v)``
+clips v to the n-bit range ``[-2^(n-1), 2^(n-1)-1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - input component x
+     - 6
+     - 16QAM levels near -24, -8, 8, 24
+   * - rotated component r
+     - 7
+     - same scale as x
+   * - sine, cosine
+     - 9
+     - 128 is 1.0
+   * - tap h
+     - 10
+     - 256 is 1.0
+   * - soft output y
+     - 8
+     - same scale as x
+   * - error e
+     - 6
+     - same scale as x
+   * - decision code
+     - 2
+     - below
+   * - phase accumulator, frequency
+     - 24
+     - 2^24 is one turn
+
+Data path
+---------
+
+Each cycle, partition p takes slots 2p to 2p+3 of each polarization. For
+polarization X the four slots are called w (west neighbour), a (symbol 2p),
+b (symbol 2p+1) and e (east neighbour), and Y is processed the same way with
+its own phase and taps. Every cycle is processed, valid or not.
+
+Rotator
+~~~~~~~
+
+All four slots are turned back by the polarization's residual phase, using
+the cosine c and sine s that the top broadcasts:
+
+``rI = sat_7((xI*c + xQ*s + 64) >>> 7)``
+
+``rQ = sat_7((xQ*c - xI*s + 64) >>> 7)``
+
+With c = 128 and s = 0 the rotator returns its input exactly.
+
+Widely-linear filter
+~~~~~~~~~~~~~~~~~~~~
+
+Each own symbol k (a or b) is filtered from the rotated slots k-1, k and k+1
+of the same cycle. For a the neighbours are w and b, for b they are a and e.
+
+``yI[k] = sat_8((hII[-1]*rI[k+1] + hII[0]*rI[k] + hII[1]*rI[k-1] + hIQ*rQ[k] + 128) >>> 8)``
+
+``yQ[k] = sat_8((hQQ[-1]*rQ[k+1] + hQQ[0]*rQ[k] + hQQ[1]*rQ[k-1] + hQI*rI[k] + 128) >>> 8)``
+
+The sum is formed at full width before the shift. Identity taps give
+``y = r``.
+
+Slicer
+~~~~~~
+
+For each component v of y the decision d, its code and the error are
+
+.. list-table::
+   :header-rows: 1
+
+   * - v
+     - d
+     - code
+   * - v < -16
+     - -24
+     - 00
+   * - -16 <= v < 0
+     - -8
+     - 01
+   * - 0 <= v < 16
+     - 8
+     - 11
+   * - v >= 16
+     - 24
+     - 10
+
+``e = sat_6(v - d)``
+
+Code bit 1 is the sign (1 for positive) and bit 0 marks the inner level, so
+adjacent levels differ in one bit.
+
+Phase detector
+~~~~~~~~~~~~~~
+
+With d' = d/8 (one of -3, -1, 1, 3) the detector of one symbol is
+
+``pd = eQ*d'I - eI*d'Q``
+
+which is ``Im(y conj(d))/8`` on the error, and lies in 9 bits. A partition
+adds its two own symbols per polarization. The sum is forced to 0 unless its
+input cycle was a data cycle (valid and not overhead) that was accepted out
+of reset. The result, 10 bits, leaves on ``loop_perr_x`` and
+``loop_perr_y``.
+
+Outputs
+~~~~~~~
+
+The soft output is y and the decision is the code pair ``{dQ, dI}``. Both
+leave the partition 8 cycles after their input cycle was on the pins, and the
+top passes them to the ``fec_`` ports through buffers and the answer
+multiplexer alone.
+
+Partition pipeline
+------------------
+
+Input cycle n is on the partition's pins in cycle n. The registers that hold
+its values are loaded at these edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - n+1
+     - input register (symbols, valid, overhead, ``adapt_window``, ``adapt_restart``)
+   * - n+2
+     - rotator products
+   * - n+3
+     - rotated slots, rounded and saturated
+   * - n+4
+     - filter products, with the taps that the active tap register holds in cycle n+3
+   * - n+5
+     - adder tree
+   * - n+6
+     - final add, rounding and saturation (y)
+   * - n+7
+     - slicer: d and e
+   * - n+8
+     - output register (``out_``), ``loop_perr`` register, window word register
+   * - n+9
+     - window SRAM write
+
+The rotator products at edge n+2 use the sine and cosine that the partition's
+capture register holds in cycle n+1. That register is loaded from
+``loop_sincos_*`` at every edge.
+
+The valid, overhead and window flags travel down the pipeline beside their
+symbols, and reset clears every flag stage, so a reset drops every symbol in
+flight. Registers that carry only data (symbols, products, sums, soft values,
+the rotated-input delay line) have no reset. They are refilled from the pins
+in 8 cycles, and nothing reads them while their flags are clear.
+
+Phase loop
+----------
+
+Each polarization has its own loop. The top sums the four partitions' gated
+errors of one input cycle, filters the sum, advances a phase accumulator and
+looks up the sine and cosine that all four partitions use.
+
+Stage table
+~~~~~~~~~~~
+
+For an error of input cycle n the stages are these. The latency is exactly 16
+cycles, from the cycle in which a symbol is on the partition's input pins to
+the cycle in which the rotator's output register first holds a symbol turned
+by a phase that includes that symbol's error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - stage
+   * - n+1
+     - partition
+     - input register
+   * - n+2, n+3
+     - partition
+     - rotator products, then sums and rounding
+   * - n+4, n+5, n+6
+     - partition
+     - filter products, adder tree, final add
+   * - n+7
+     - partition
+     - slicer and error
+   * - n+8
+     - partition
+     - phase detector and two-symbol sum into ``loop_perr``
+   * - n+9
+     - top
+     - capture registers beside the loop logic
+   * - n+10
+     - top
+     - four-partition sum E(n)
+   * - n+11
+     - top
+     - loop filter: prop and freq
+   * - n+12
+     - top
+     - phase accumulator P
+   * - n+13
+     - top
+     - sine and cosine table into ``loop_sincos``
+   * - n+14
+     - partition
+     - sine and cosine capture register
+   * - n+15, n+16
+     - partition
+     - rotator with the new phase
+
+The first symbol turned by the new phase is the one of input cycle n+13.
+
+Loop equations
+~~~~~~~~~~~~~~
+
+Let E(n) be the sum of the four partitions' ``loop_perr`` values of input
+cycle n (12 bits). With the gains kp and ki from ``LOOP_GAIN``, the registers
+are loaded as follows, all arithmetic modulo 2^24:
+
+- at edge n+11: ``prop = E(n) << kp``, and ``freq = freq + (E(n) << (ki-1))``
+  when ki is not 0 (freq holds when ki is 0);
+- at edge n+12: ``P = P + prop + freq``, using the prop and freq loaded at
+  edge n+11;
+- at edge n+13: ``loop_sincos = {sin[k], cos[k]}`` with ``k = P[23:16]``.
+
+The table holds ``cos[k] = round(128 cos(2 pi k / 256))`` and
+``sin[k] = round(128 sin(2 pi k / 256))``, rounded to nearest (no value falls
+on a half). Written in input cycles, input cycle m is rotated with the table
+entry of the P that was loaded at edge m-1.
+
+A positive E means that the received symbols are turned counter-clockwise
+from their decisions, and P grows to turn them back.
+
+Restart and reset of the loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reset sets P, freq, prop and the E pipeline to 0 and the sine and cosine
+registers (top and partition) to c = 128, s = 0.
+
+A restart that takes effect at window start T (see below) clears P, freq and
+prop at edge T, and the loop filter takes E(n) as 0 for every input cycle n
+up to and including T. The first symbol rotated with the cleared phase is
+that of input cycle T+1, so after a restart the loop depends only on errors
+of input cycles T+1 and later.
+
+Windows
+-------
+
+A window is 64 ``clk`` cycles. The top counts accepted input cycles from the
+first one after reset, c0, and window W holds input cycles
+``T_W = c0 + 64 W`` to ``T_W + 63``. The top raises ``adapt_window`` in each
+cycle T_W, so the partitions take it with the symbols of that cycle, and
+raises ``adapt_restart`` with it when a restart takes effect there. Restarts
+do not renumber the windows.
+
+``clk_adapt`` rises at every ``clk`` edge while any copy of the reset is
+asserted, and then at edges c0 + 2j. Every window start T_W is therefore a
+``clk_adapt`` edge, and edge T_W + k is a ``clk_adapt`` edge exactly when k
+is even.
+
+Window writer
+~~~~~~~~~~~~~
+
+Every input cycle, valid or not, is written as one word into each
+polarization's window SRAM (``fakeregfile_128x64``). The word of input cycle
+``T_W + i`` goes to address ``{W mod 2, i}`` (half W mod 2, index i), at edge
+``T_W + i + 9``. It holds the two own symbols only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[6:0]``, ``[13:7]``
+     - rI[a], rQ[a]
+   * - ``[20:14]``, ``[27:21]``
+     - rI[b], rQ[b]
+   * - ``[33:28]``, ``[39:34]``
+     - eI[a], eQ[a]
+   * - ``[45:40]``, ``[51:46]``
+     - eI[b], eQ[b]
+   * - ``[53:52]``, ``[55:54]``
+     - decision codes dI[a], dQ[a]
+   * - ``[57:56]``, ``[59:58]``
+     - decision codes dI[b], dQ[b]
+   * - ``[60]``
+     - valid
+   * - ``[61]``
+     - overhead
+   * - ``[63:62]``
+     - zero
+
+The valid bit is the input cycle's valid, except that it is 0 in the word of
+the first cycle of a restart window, whose symbols were rotated with the
+phase from before the restart. The rotated inputs are those that the filter
+used for the same cycle, so e and r belong together.
+
+Each half has a filled bit. Reset and restart clear both. The writer sets a
+half's filled bit when it writes index 63 of that half. Restart clears them
+at the write of the restart window's first word (edge T+9), after the
+previous window's last word.
+
+Gradient engines
+~~~~~~~~~~~~~~~~
+
+During window W+1 the engines walk window W's half at one read per
+``clk_adapt`` cycle, so 32 of its 64 words are read: read t (t = 0 to 31)
+takes the word at index 2t from each polarization's SRAM, sampled at edge
+``T_{W+1} + 10 + 2t``. The half's filled bit is sampled when the walk starts,
+and a walk of a half that is not filled gives sums marked as no update. A
+word whose valid bit is 0 or whose overhead bit is 1 adds nothing.
+
+A full engine takes one polarization's word with its symbols a and b and one
+chosen symbol s (a or b). It adds eight products, one per tap, and the two
+error energies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - product
+   * - G[hII(-1)]
+     - eI[a] * rI[b]
+   * - G[hII(1)]
+     - eI[b] * rI[a]
+   * - G[hQQ(-1)]
+     - eQ[a] * rQ[b]
+   * - G[hQQ(1)]
+     - eQ[b] * rQ[a]
+   * - G[hII(0)]
+     - eI[s] * rI[s]
+   * - G[hQQ(0)]
+     - eQ[s] * rQ[s]
+   * - G[hIQ]
+     - eI[s] * rQ[s]
+   * - G[hQI]
+     - eQ[s] * rI[s]
+   * - EI
+     - eI[a]^2 + eI[b]^2
+   * - EQ
+     - eQ[a]^2 + eQ[b]^2
+
+A half engine adds only the four centre and cross products (the last four
+product rows) for the other symbol s' of the same word. ``GRAD_ENGINES``
+sets how engines share the reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GRAD_ENGINES
+     - engines
+     - at read t
+   * - 1
+     - one full engine
+     - X when t is even, Y when t is odd; s = a when t mod 4 is 0 or 1, else b
+   * - 2 (planned)
+     - full engines for X and Y
+     - both polarizations; s = a when t is even, else b
+   * - 3
+     - as 2, plus one half engine
+     - the half engine takes X when t is even and Y when t is odd, on s'
+   * - 4
+     - as 2, plus half engines for X and Y
+     - both polarizations, on s'
+
+Every sum is 19 bits and is cleared at the start of each walk. No sum can
+overflow: the largest, a centre sum with four engines, is 64 products of at
+most 2048.
+
+Gradient send
+~~~~~~~~~~~~~
+
+After the walk of window W, each partition sends ten words on
+``adapt_grad_data``, two 19-bit sums each, word j in the ``clk_adapt`` cycle
+that starts at edge ``T_{W+2} + 18 + 2j`` (j = 0 to 9), with
+``adapt_grad_valid`` high and ``adapt_grad_update`` set when the walked half
+was filled. Outside those cycles both flags are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``[18:0]``
+     - ``[37:19]``
+   * - 0
+     - X G[hII(-1)]
+     - X G[hII(0)]
+   * - 1
+     - X G[hII(1)]
+     - X G[hQQ(-1)]
+   * - 2
+     - X G[hQQ(0)]
+     - X G[hQQ(1)]
+   * - 3
+     - X G[hIQ]
+     - X G[hQI]
+   * - 4
+     - X EI (unsigned)
+     - X EQ (unsigned)
+   * - 5 to 9
+     - Y, same order
+     -
+
+Tap integrators
+~~~~~~~~~~~~~~~
+
+The top holds one 20-bit integrator per tap, sixteen in all, and the tap is
+the integrator shifted right by 10. Identity is 262144 (256 shifted left by
+10) on hII[0] and hQQ[0] and 0 elsewhere. The top adds the four partitions'
+sums word by word (21 bits), and an update from fill W is applied when every
+partition marked it as an update, adapt_enable is 1 and W is not before the
+last restart or reset window. For each direct tap
+
+``acc = sat_20(acc - (G >>> mu))``
+
+and both cross taps of a polarization take the symmetric part of their
+gradients:
+
+``Gs = (G[hIQ] + G[hQI]) >>> 1``, then ``acc_IQ = sat_20(acc_IQ - (Gs >>> mu))`` and the same for ``acc_QI``.
+
+Since both cross integrators start at 0 and always take the same step,
+``hIQ = hQI`` at all times. A rotation of the filter (``hIQ = -hQI``) is left
+to the phase loop.
+
+The update from fill W is complete by edge ``T_{W+2} + 44``. The energies
+E of the four partitions are summed for the log.
+
+Tap broadcast and commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every window V the top sends the current taps on ``adapt_tap_data``,
+eight words of two taps each, word k in the ``clk_adapt`` cycle that starts
+at edge ``T_V + 44 + 2k`` (k = 0 to 7), with ``adapt_tap_valid`` high. The
+order is that of the gradient words without the energies: X hII(-1) and
+hII(0), X hII(1) and hQQ(-1), X hQQ(0) and hQQ(1), X hIQ and hQI, then the
+same for Y. Each partition loads them into shadow registers.
+
+The partition commits its shadow taps to the active tap register at edge
+``T_{V+1} + 3``, so the filter uses them from input cycle ``T_{V+1}`` on.
+At a restart window T it commits identity taps instead.
+
+Taps from fill W therefore filter input cycles from ``T_{W+3}`` on. After
+reset the filter uses identity until ``T_3``, and after a restart at window S
+until ``T_{S+3}``, unless adapt_enable is 0, in which case the taps hold.
+
+Restart
+~~~~~~~
+
+A restart is requested by writing 1 to ``CONTROL.restart``. A request written
+by a packet of input cycle n takes effect at the first window start T_S with
+``T_S >= n + 3``. At T_S:
+
+- the top sets every tap integrator to identity and raises ``adapt_restart``
+  with ``adapt_window``;
+- every partition commits identity taps for input cycles from T_S on, writes
+  the word of input cycle T_S as invalid and clears both filled bits;
+- the top discards the sums of every fill before S (fills S-2 and S-1), so
+  the first update after the restart is from fill S, in the filter from
+  ``T_{S+3}``;
+- the phase loop restarts as given above;
+- ``UPDATES`` returns to 0, and the restart bit clears.
+
+Two restarts followed by identical input give identical output from the
+restart window on. Logging, the gains and the window numbering are not
+touched by a restart.
+
+Schedule of one update
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - T_W to T_W + 63
+     - window W on the input pins
+   * - T_W + 9 to T_{W+1} + 8
+     - its words written into half W mod 2; filled bit set at the last
+   * - T_{W+1} + 10 to T_{W+1} + 72
+     - walk, 32 reads
+   * - T_{W+2} + 18 to T_{W+2} + 37
+     - ten gradient words from every partition
+   * - by T_{W+2} + 44
+     - integrators updated
+   * - T_{W+2} + 44 to T_{W+2} + 59
+     - eight tap words to every partition
+   * - T_{W+3} + 3
+     - commit; input cycles from T_{W+3} on are filtered with the new taps
+
+Configuration and log
+---------------------
+
+Packet pipeline
+~~~~~~~~~~~~~~~
+
+The top registers the packet fields of every input cycle at edge n+1, with
+the cycle's accepted-overhead flag. At edge n+2 a write takes effect, a
+register read is sampled, and a log read is presented to its SRAM. The
+answer register in the south band is loaded at edge n+8 and drives soft
+symbols 3 and 4 through the answer multiplexer in cycle n+8.
+
+Logger
+~~~~~~
+
+While log_enable is 1, the applied updates are counted from 0, and an entry
+is due at every update whose count before it is a multiple of 2^interval, so
+the first update after logging starts is always logged. The count returns to
+0 at reset and whenever log_enable is written from 0 to 1. Its four
+words are offered to the SRAMs from edge ``T_{W+2} + 46``, word 2e then word
+2e+1 on each SRAM, one per free cycle of that SRAM. A cycle is free when no
+packet read of that SRAM is presented at the same edge. An entry that is due
+while the previous one is still waiting is dropped and sets
+``LOG_STATUS.overflow``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk``
+     - port
+     - 1142.8 ps
+     - every data path register, the window writer, the loop, packets and log
+   * - ``clk_adapt``
+     - ICG on ``clk`` in the top, enable toggling
+     - 2285.6 ps
+     - SRAM read ports, engines, gradient send, tap integrators and broadcast, shadow taps
+   * - shift
+     - ``clk`` port in scan shift
+     - 10 ns
+     - scan chains; every clock gate is open
+
+``clk_adapt`` comes from an integrated clock gate whose enable is a register
+that toggles every cycle, so its rising edges fall on every other ``clk``
+edge and it is synchronous to ``clk``. Every transfer between the two clocks
+is timed as a one-period path of ``clk``. A ``clk`` signal that ``clk_adapt``
+logic samples must hold through the cycle that ends at a ``clk_adapt`` edge.
+There is no asynchronous domain and no synchronizer.
+
+The divider's enable is forced high while any copy of the reset is asserted,
+so the adaptation flops see every reset cycle, and the divider starts from
+the fixed phase given under Windows. Every other functional clock gate is
+open while its domain is in reset.
+
+Reset
+-----
+
+``rst_n`` is registered at the north centre (stage 1), then once per
+destination in the top (stage 2), and once more at the destination (stage 3):
+the top's logic and each partition's logic see the same three registers and
+leave reset on the same edge. The partition's ``rst_n`` port carries stage 2,
+and its own input register is stage 3.
+
+Every control register has a synchronous reset: flags, counters, state,
+configuration, taps, shadow taps, integrators and the loop. Every flop is a
+scan flop, and no ASAP7 scan flop has an asynchronous reset.
+
+The minimum reset is 6 cycles of ``rst_n`` low. It covers the three-stage
+reset pipeline, one ``clk_adapt`` period (two cycles) so that the adaptation
+registers see the reset at one of their own edges whatever the divider's
+phase, and the one-cycle transfer from ``clk`` to ``clk_adapt``. Shorter
+pulses are not supported. A reset at the minimum length clears every
+register that the bench can observe, from any state.
+
+Restart is the second reset, of the adaptation alone. It is a request that
+acts at one window start and has no length.
+
+Nothing is accepted in reset: input cycles dropped by reset give no answer
+and no output, and the first accepted cycle c0 is also the first cycle in
+which a packet is taken.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - where
+     - use
+     - clocks
+   * - ``fakeregfile_128x64``, 1R1W, 8.36 x 33.6 um
+     - 8
+     - two per partition
+     - window SRAM per polarization
+     - write ``clk``, read ``clk_adapt``
+   * - ``fakeram_256x64``, 1RW, 16.72 x 42.0 um
+     - 2
+     - top
+     - tap log and error log
+     - ``clk``
+
+Each macro stands behind a wrapper. The regfile wrapper ties the write mask
+high, since every write is a whole word. Both macros have a typical Liberty
+view only, so they carry a 10% derate, and figures that rest on them are
+estimates. Their power is taken as 1.2 mW and 1.5 mW. Their inputs need 50 ps
+of hold at every corner.
+
+Scan
+----
+
+Every flop is a scan flop. The flow swaps flops for ``SDFH`` scan flops,
+which have only QN, so chains invert, and stitches 8 chains per partition
+and 4 in the top by location. Each chain keeps to one clock. Clock gates are
+ICG cells with SE on ``scan_en``, so ``clk_adapt`` equals ``clk`` in shift.
+
+Bench figures
+-------------
+
+The sustained workload prints ``FIGURE symbols_per_cycle``, the output
+symbols with ``fec_valid`` high and ``fec_overhead`` low over the accepted
+input data cycles, which must be 16.
+
+The loop latency is measured with a phase step. If the input turns by a
+fixed angle from input cycle n on, the first output whose rotation differs
+from the no-feedback response is that of input cycle n+13, which leaves on
+``fec_`` in cycle n+21. The latency is that difference less 8 (the output
+pipeline) plus 3 (the input register and rotator), 16.
