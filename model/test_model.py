@@ -1,0 +1,95 @@
+"""Quick self-tests of the reference model."""
+
+import random
+
+import iqse_model as model
+
+
+def test_identity_rotation():
+    for x_i in range(-32, 32):
+        for x_q in range(-32, 32):
+            assert model.rotate(x_i, x_q, 0, 128) == (x_i, x_q)
+
+
+def test_quarter_turn():
+    sine, cosine = model.sincos_of_phase(64 << 16)
+    assert (sine, cosine) == (128, 0)
+    for x_i, x_q in ((24, 8), (-8, 24), (-32, 31), (31, -32)):
+        assert model.rotate(x_i, x_q, sine, cosine) == (x_q, -x_i)
+
+
+def test_identity_filter():
+    generator = random.Random(1)
+    for _ in range(2000):
+        slots = [(generator.randint(-64, 63), generator.randint(-64, 63)) for _ in range(3)]
+        assert model.filter_symbol(model.IDENTITY_TAPS, *slots) == slots[1]
+
+
+def test_filter_neighbours():
+    previous, centre, following = (1, 2), (3, 4), (5, 6)
+    taps = [0] * 8
+    taps[model.H_II_NEXT] = 256
+    taps[model.H_QQ_PREVIOUS] = 256
+    assert model.filter_symbol(taps, previous, centre, following) == (5, 2)
+    taps = [0] * 8
+    taps[model.H_IQ] = 256
+    taps[model.H_QI] = -256
+    assert model.filter_symbol(taps, previous, centre, following) == (4, -3)
+
+
+def test_filter_saturation():
+    taps = [0] * 8
+    taps[model.H_II_CENTRE] = 511
+    taps[model.H_QQ_CENTRE] = 511
+    assert model.filter_symbol(taps, (0, 0), (40, -40), (0, 0)) == (80, -80)
+    assert model.filter_symbol(taps, (0, 0), (63, -64), (0, 0)) == (126, -128)
+    taps[model.H_II_NEXT] = 511
+    assert model.filter_symbol(taps, (0, 0), (63, 0), (63, 0)) == (127, 0)
+
+
+def test_slicer_table():
+    expected = {-128: (-24, 0b00, -32), -41: (-24, 0b00, -17), -17: (-24, 0b00, 7),
+                -16: (-8, 0b01, -8), -1: (-8, 0b01, 7), 0: (8, 0b11, -8),
+                15: (8, 0b11, 7), 16: (24, 0b10, -8), 24: (24, 0b10, 0),
+                55: (24, 0b10, 31), 127: (24, 0b10, 31)}
+    for value, result in expected.items():
+        assert model.slice_component(value) == result
+
+
+def test_table_values():
+    expected = {0: (0, 128), 1: (3, 128), 8: (25, 126), 16: (49, 118), 32: (91, 91),
+                64: (128, 0), 96: (91, -91), 128: (0, -128), 192: (-128, 0), 224: (-91, 91),
+                255: (-3, 128)}
+    for index, (sine, cosine) in expected.items():
+        assert (model.SINE_TABLE[index], model.COSINE_TABLE[index]) == (sine, cosine)
+
+
+def test_engine_counts():
+    # symbol a has error 1 and b error 2, so the sums show which symbol each read took
+    word = model.Word(1, 1, 1, 1, 1, 1, 2, 2, 3, 3, 3, 3, 1, 0)
+    skipped = word._replace(overhead=1)
+    words_x = [word] * 62 + [skipped, skipped]
+    expected = {1: (24, 16, 24, 80), 2: (46, 32, 48, 160), 3: (78, 32, 64, 160), 4: (93, 32, 96, 160)}
+    for engines, (centre_x, outer_y, centre_y, energy_y) in expected.items():
+        sums_x, sums_y = model.walk(words_x, [word] * 64, engines)
+        assert sums_x[1] == sums_x[4] == sums_x[6] == sums_x[7] == centre_x
+        assert sums_y[0] == sums_y[3] == outer_y and sums_y[2] == sums_y[5] == 2 * outer_y
+        assert sums_y[1] == centre_y and sums_y[8] == sums_y[9] == energy_y
+
+
+def test_packet_read_of_id():
+    quiet = model.pack_slots([(8, -8)] * 10)
+    stimulus = [(0, 1, 0, quiet, quiet)] * 6 + [(1, 1, 0, quiet, quiet)] * 3
+    c0 = len(stimulus)
+    rx_x, rx_y = model.insert_packet(quiet, quiet, model.make_packet(model.OPCODE_READ, model.ADDR_ID, 0, 5))
+    stimulus.append((1, 1, 1, rx_x, rx_y))
+    stimulus += [(1, 1, 0, quiet, quiet)] * 12
+    _, outputs = model.run(stimulus)
+
+    answer = outputs[c0 + 8]
+    assert answer.valid and answer.overhead
+    fields = model.split_answer(model.answer_bits(answer.x_soft, answer.y_soft))
+    assert fields == {"status": model.STATUS_READ, "tag": 5, "address": model.ADDR_ID,
+                      "zero": 0, "data": 0x49515345}
+    assert (answer.x_dec >> 12) & 0xFF == 0 and (answer.y_dec >> 12) & 0xFF == 0
+    assert [out.valid for out in outputs[c0 + 7:c0 + 10]] == [0, 1, 1]
