@@ -1,0 +1,21 @@
+// Log SRAM wrapper, one port on clk
+module iqse_logram (
+    input         clk,
+    input         enable,
+    input         write_enable,
+    input   [7:0] address,
+    input  [63:0] write_data,
+    output [63:0] read_data
+);
+
+// The 256x64 macro has no write mask, so every write is a whole word.
+fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+);
+
+endmodule
