@@ -312,11 +312,10 @@ Reading the skew
 The far-end skew between I and Q of a polarization, in symbols, is estimated
 from its direct taps as
 
-``skew = 2 ((hII[-1] - hII[1]) - (hQQ[-1] - hQQ[1])) / (hII[0] + hQQ[0])``
+``skew = ((hII[-1] - hII[1]) - (hQQ[-1] - hQQ[1])) / (hII[0] + hQQ[0])``
 
 A positive value means that the transmitter's I branch lags its Q branch.
-The specification gives the derivation and the accuracy that the bench
-requires.
+The specification gives the derivation and the accuracy.
 
 Partition ports
 ---------------

@@ -452,7 +452,14 @@ Since both cross integrators start at 0 and always take the same step,
 to the phase loop.
 
 The update from fill W is complete by edge ``T_{W+2} + 44``. The energies
-E of the four partitions are summed for the log.
+E of the four partitions are summed for the log. The integrators may change
+at any edge from ``T_{W+2} + 18`` to ``T_{W+2} + 44``, so a tap or UPDATES
+read sampled in that stretch of a window may return the value before or
+after the update, and the order there is free. The settings that an update
+uses (adapt_enable, mu, log_enable and interval) are sampled somewhere in
+``T_{W+2} + 18`` to ``T_{W+2} + 47``, and a write that lands in that stretch
+takes effect at this update or the next. ``LOG_STATUS`` advances when the
+entry's last word is written.
 
 Tap broadcast and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,7 +497,8 @@ by a packet of input cycle n takes effect at the first window start T_S with
 - ``UPDATES`` returns to 0, and the restart bit clears.
 
 Two restarts followed by identical input give identical output from the
-restart window on. Logging, the gains and the window numbering are not
+second cycle of the restart window on. The first cycle is still rotated with
+the phase from before the restart, and its word is written as invalid. Logging, the gains and the window numbering are not
 touched by a restart.
 
 Schedule of one update
@@ -638,6 +646,26 @@ Every flop is a scan flop. The flow swaps flops for ``SDFH`` scan flops,
 which have only QN, so chains invert, and stitches 8 chains per partition
 and 4 in the top by location. Each chain keeps to one clock. Clock gates are
 ICG cells with SE on ``scan_en``, so ``clk_adapt`` equals ``clk`` in shift.
+
+Skew readout
+------------
+
+A transmitter that delays its I branch by a fraction tau of a symbol, with a
+band-limited (Nyquist) pulse, gives at one sample per symbol
+
+``xI[k] = sI[k] + tau sI[k-1] - tau sI[k+1]``
+
+to first order, since the sinc pulse has slope -1 at the next symbol and +1
+at the one before. The filter that undoes it has ``hII[-1] = +tau`` and
+``hII[1] = -tau`` (in units of hII[0]), so ``hII[-1] - hII[1] = 2 tau hII[0]``.
+The same holds for Q, and the firmware's estimate of the skew, I against Q,
+is
+
+``skew = ((hII[-1] - hII[1]) - (hQQ[-1] - hQQ[1])) / (hII[0] + hQQ[0])``
+
+The estimate is first-order and reads slightly low. For skews up to 0.2
+symbol at the bench's noise it must lie within 0.03 symbol of the applied
+skew, which is the tolerance that the skew run states.
 
 Bench figures
 -------------
