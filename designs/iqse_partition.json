@@ -84,7 +84,8 @@
   "spec": "doc/specification.rst",
   "model": "model/iqse_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

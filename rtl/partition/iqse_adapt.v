@@ -4,7 +4,7 @@
 // other word per clk_adapt cycle. The sums of each walk are sent to the top
 // as ten words, and the taps that the top broadcasts back are held in shadow
 // registers and committed to the active taps at the next window start.
-module iqse_adapt #(parameter GRAD_ENGINES = 2) (
+module iqse_adapt #(parameter GRAD_ENGINES = 1) (
     input         clk,
     input         clk_adapt,
     input         rst,

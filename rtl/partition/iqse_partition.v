@@ -1,6 +1,6 @@
 // One of the four partitions, two own symbols of each polarization
 module iqse_partition #(
-    parameter GRAD_ENGINES = 2
+    parameter GRAD_ENGINES = 1
 ) (
     input         clk,
     input         clk_adapt,
