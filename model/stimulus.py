@@ -129,3 +129,30 @@ class Link:
         """Slots of a cycle that carries no symbols."""
         values = self.garbage_rng.integers(-32, 32, size=(2, 10, 2)).tolist()
         return tuple([tuple(pair) for pair in values[p]] for p in range(2))
+
+
+class UniformLink:
+    """Every slot of a cycle carries the same diagonal symbol (v, v) of each polarization.
+
+    The filter then sees one value at k-1, k and k+1 and in both components, so
+    the three direct taps and the cross tap of a component take the same
+    gradient and move together. levels[p] holds the (positive, negative) value
+    of polarization p, and each cycle picks one of the two at random.
+    """
+
+    def __init__(self, seed, levels=((16, -17), (16, -17))):
+        self.rng = np.random.default_rng(seed)
+        self.garbage_rng = np.random.default_rng((seed, 1))
+        self.levels = [tuple(pair) for pair in levels]
+
+    def frames(self, count):
+        choices = self.rng.integers(0, 2, size=(count, 2)).tolist()
+        frames = []
+        for choice in choices:
+            values = [self.levels[p][choice[p]] for p in range(2)]
+            frames.append(tuple([(value, value)] * 10 for value in values))
+        return frames
+
+    def garbage(self):
+        values = self.garbage_rng.integers(-32, 32, size=(2, 10, 2)).tolist()
+        return tuple([tuple(pair) for pair in values[p]] for p in range(2))
