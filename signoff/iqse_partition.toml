@@ -2,10 +2,51 @@ include = "signoff/iqse_partition.limits.toml"
 design = "designs/iqse_partition.json"
 related_clocks = [["clk", "clk_adapt"]]
 
+# Port budgets of the partition, from the top's wires (specification, Timing
+# budgets); the minimum input delays are the top's fastest register paths
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.015, 0.7]
+
+[[timing.port]]
+name = "loop_*"
+input_ns = [0.015, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "adapt_*"
+input_ns = [0.015, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.25]
+output_ns = [0.0, 5.25]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [files]
-synth = "build/flow/iqse_partition/1_synth.v"
-odb = "build/flow/iqse_partition/6_final.odb"
-gds = "build/flow/iqse_partition/6_final.gds"
+synth = "build/flow/partition/1_synth.v"
+odb = "build/flow/partition/6_final.odb"
+gds = "build/flow/partition/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,129 @@
+# Haslemere-IQSE implementation flow
+
+SHELL := /bin/bash
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys -q
+KLAYOUT := klayout -b
+FLOW := build/flow
+KIT := build/kit/asap7
+P := $(FLOW)/partition
+T := $(FLOW)/top
+
+PARTITION_RTL := $(wildcard rtl/common/*.v rtl/partition/*.v)
+TOP_RTL := $(wildcard rtl/common/*.v rtl/top/*.v) rtl/partition/iqse_partition.v
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(KIT)/.done
+PARTITION_SDC := $(wildcard constraints/iqse_partition.*.sdc)
+TOP_SDC := $(wildcard constraints/iqse.*.sdc)
+
+# Run a flow step with its log beside its outputs, and show the tail on failure.
+run = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+.PHONY: flow kit synth-partition floorplan-partition place-partition ci-partition views-partition \
+	synth-top floorplan-top place-top ci-top check-vt check-floorplan check-floorplan-partition \
+	check-floorplan-top images clean-flow
+.DELETE_ON_ERROR:
+
+# Both levels through detailed placement, with their checks
+flow: place-partition ci-partition place-top ci-top check-floorplan check-vt images
+
+# kit
+kit: $(KIT)/.done
+$(KIT)/.done: flow/kit.sh
+	sh flow/kit.sh $(KIT) > build/kit.log
+
+# partition
+synth-partition: $(P)/1_synth.v
+floorplan-partition: $(P)/3_scan_swap.odb
+place-partition: $(P)/7_detail_place.odb
+views-partition: $(P)/views/iqse_partition.lef
+
+$(P)/1_synth.v: flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(PARTITION_RTL)
+	@mkdir -p $(P)
+	$(call run,LEVEL=partition $(YOSYS) -c flow/synth.tcl,$(P)/1_synth.log)
+	@grep -A3 "Chip area" $(P)/1_synth.stat.rpt | head -2
+
+$(P)/2_floorplan.odb: $(P)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(PARTITION_SDC) $(FLOW_COMMON)
+	$(call run,LEVEL=partition $(OPENROAD) flow/floorplan.tcl,$(P)/2_floorplan.log)
+
+$(P)/3_scan_swap.odb: $(P)/2_floorplan.odb flow/scan_swap.tcl
+	$(call run,LEVEL=partition $(OPENROAD) flow/scan_swap.tcl,$(P)/3_scan_swap.log)
+
+$(P)/4_global_place.odb: $(P)/3_scan_swap.odb flow/global_place.tcl
+	$(call run,LEVEL=partition $(OPENROAD) flow/global_place.tcl,$(P)/4_global_place.log)
+
+$(P)/5_scan_stitch.odb: $(P)/4_global_place.odb flow/scan_stitch.tcl
+	$(call run,LEVEL=partition $(OPENROAD) flow/scan_stitch.tcl,$(P)/5_scan_stitch.log)
+
+$(P)/6_repair.odb: $(P)/5_scan_stitch.odb flow/repair.tcl
+	$(call run,LEVEL=partition $(OPENROAD) flow/repair.tcl,$(P)/6_repair.log)
+
+$(P)/7_detail_place.odb: $(P)/6_repair.odb flow/detail_place.tcl
+	$(call run,LEVEL=partition $(OPENROAD) flow/detail_place.tcl,$(P)/7_detail_place.log)
+	@cat $(P)/7_detail_place.rpt
+
+# One session a corner, so that each view has its own corner's delays.
+$(P)/views/iqse_partition.lef: $(P)/7_detail_place.odb flow/views.tcl
+	@mkdir -p $(P)/views
+	$(call run,LEVEL=partition CORNER=SS $(OPENROAD) flow/views.tcl,$(P)/views/SS.log)
+	$(call run,LEVEL=partition CORNER=FF $(OPENROAD) flow/views.tcl,$(P)/views/FF.log)
+	$(call run,LEVEL=partition CORNER=TT $(OPENROAD) flow/views.tcl,$(P)/views/TT.log)
+
+ci-partition: $(P)/5_scan_stitch.odb flow/ci_checks.tcl
+	$(call run,LEVEL=partition STAGE=5_scan_stitch MODE=func $(OPENROAD) flow/ci_checks.tcl,$(P)/ci_func.log)
+	$(call run,LEVEL=partition STAGE=5_scan_stitch MODE=shift $(OPENROAD) flow/ci_checks.tcl,$(P)/ci_shift.log)
+	@tail -n1 $(P)/ci_func.log $(P)/ci_shift.log
+
+# top
+synth-top: $(T)/1_synth.v
+floorplan-top: $(T)/3_scan_swap.odb
+place-top: $(T)/7_detail_place.odb
+
+$(T)/1_synth.v: flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(TOP_RTL)
+	@mkdir -p $(T)
+	$(call run,LEVEL=top $(YOSYS) -c flow/synth.tcl,$(T)/1_synth.log)
+	@grep -A3 "Chip area" $(T)/1_synth.stat.rpt | head -2
+
+$(T)/2_floorplan.odb: $(T)/1_synth.v $(P)/views/iqse_partition.lef flow/floorplan.tcl flow/floorplan_top.tcl \
+		flow/pins.tcl flow/pins_top.tcl flow/pdn_top.tcl $(TOP_SDC) $(FLOW_COMMON)
+	$(call run,LEVEL=top $(OPENROAD) flow/floorplan.tcl,$(T)/2_floorplan.log)
+
+$(T)/3_scan_swap.odb: $(T)/2_floorplan.odb flow/scan_swap.tcl
+	$(call run,LEVEL=top $(OPENROAD) flow/scan_swap.tcl,$(T)/3_scan_swap.log)
+
+$(T)/4_global_place.odb: $(T)/3_scan_swap.odb flow/global_place.tcl
+	$(call run,LEVEL=top $(OPENROAD) flow/global_place.tcl,$(T)/4_global_place.log)
+
+$(T)/5_scan_stitch.odb: $(T)/4_global_place.odb flow/scan_stitch.tcl
+	$(call run,LEVEL=top $(OPENROAD) flow/scan_stitch.tcl,$(T)/5_scan_stitch.log)
+
+$(T)/6_repair.odb: $(T)/5_scan_stitch.odb flow/repair.tcl
+	$(call run,LEVEL=top $(OPENROAD) flow/repair.tcl,$(T)/6_repair.log)
+
+$(T)/7_detail_place.odb: $(T)/6_repair.odb flow/detail_place.tcl
+	$(call run,LEVEL=top $(OPENROAD) flow/detail_place.tcl,$(T)/7_detail_place.log)
+	@cat $(T)/7_detail_place.rpt
+
+ci-top: $(T)/5_scan_stitch.odb flow/ci_checks.tcl
+	$(call run,LEVEL=top STAGE=5_scan_stitch MODE=func $(OPENROAD) flow/ci_checks.tcl,$(T)/ci_func.log)
+	$(call run,LEVEL=top STAGE=5_scan_stitch MODE=shift $(OPENROAD) flow/ci_checks.tcl,$(T)/ci_shift.log)
+
+# checks
+check-vt:
+	VT_FILES="$(wildcard $(FLOW)/*/1_synth.v $(FLOW)/*/[2-9]_*.odb)" $(OPENROAD) scripts/check_vt.tcl
+
+check-floorplan: check-floorplan-partition check-floorplan-top
+check-floorplan-partition: $(P)/7_detail_place.odb scripts/check_floorplan.tcl
+	$(call run,LEVEL=partition $(OPENROAD) scripts/check_floorplan.tcl,$(P)/check_floorplan.log)
+	@tail -n1 $(P)/check_floorplan.log
+check-floorplan-top: $(T)/7_detail_place.odb scripts/check_floorplan.tcl
+	$(call run,LEVEL=top $(OPENROAD) scripts/check_floorplan.tcl,$(T)/check_floorplan.log)
+	@tail -n1 $(T)/check_floorplan.log
+
+# pictures
+images: $(P)/7_detail_place.png $(T)/7_detail_place.png
+%.png: %.odb flow/image.tcl flow/image.py
+	LEVEL=$(notdir $(*D)) STAGE=$(notdir $*) BOXES=$*.boxes $(OPENROAD) flow/image.tcl > $*.image.log 2>&1
+	$(KLAYOUT) -r flow/image.py -rd boxes=$*.boxes -rd out=$@
+
+clean-flow:
+	rm -rf $(FLOW)

@@ -1,0 +1,27 @@
+# iqse, functional mode (ps, fF)
+
+# clk
+create_clock -name clk -period 1142.8 [get_ports clk]
+
+# clk_adapt
+# The divider's gate passes every other clk pulse: rise at clk edge 1, fall
+# at edge 2, rise again at edge 5.
+create_generated_clock -name clk_adapt -source [get_ports clk] -edges {1 2 5} \
+    [get_pins u_clock_divider.u_gate.u_cell/GCLK]
+
+# margins
+set_clock_uncertainty -setup 35 [get_clocks {clk clk_adapt}]
+set_clock_uncertainty -hold 8 [get_clocks {clk clk_adapt}]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The log SRAM has a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# ports
+source constraints/iqse.ports.sdc
+source constraints/iqse.scan.sdc

@@ -1,0 +1,64 @@
+Integration notes
+=================
+
+Haslemere-IQSE is one of four copies in the DSP. Each copy takes 8 of the 32
+symbols per polarization and adapts on them alone, so the copies share no
+signal. This page lists what the chip around a copy must provide and what it
+may assume.
+
+Neighbours
+----------
+
+Carrier recovery drives ``rx_`` on the north edge and the FEC decoder takes
+``fec_`` on the south edge, both in symbol order from west to east. Slot 0 and
+slot 9 are guard symbols: the copy to the west must deliver its last symbol
+as this copy's slot 0, and the copy to the east its first symbol as slot 9.
+The block adds no register between ``rx_`` and ``fec_``, so its latency of 8
+cycles is entirely inside the partitions.
+
+Timing at the boundary
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+   * - ``rx_*``, ``rst_n``
+     - 460 ps of input delay after ``clk``, driven by a BUFx2 or stronger
+   * - ``fec_*``
+     - 520 ps of output delay, 5 fF of load
+   * - ``scan_*``
+     - scan shift at 10 ns, ``scan_en`` static in functional mode
+
+``clk`` enters at the north centre. ``clk_adapt`` is made inside the block
+and never leaves it. There is no asynchronous input.
+
+Configuration
+-------------
+
+Firmware talks to the block only through packets in overhead cycles
+(symbols 3 and 4 of both polarizations) and reads the answers 8 cycles later
+in the same positions of the output overhead cycle. The FEC decoder must
+ignore symbols 3 and 4 of every output overhead cycle. The register map and
+the skew readout are in the interface page.
+
+Power
+-----
+
+The block's grid ends on M9 straps. The static drop was budgeted as 0.5% of
+the supply inside each partition and 2.5% in the top. The top's share
+assumes that the chip's grid lands on the block's M9 straps at points on a
+40 um grid for each rail, with VDD and VSS offset from each other by 20 um,
+which gives two rows of feed points per rail across the strip. A sparser bump
+plan needs the drop analysis to be repeated.
+
+Clocks between the levels
+-------------------------
+
+The partitions are hardened with their own clock trees. The top's tree must
+bring each partition's registers (the clock pin latency plus the partition's
+own insertion delay) within 20 ps of the top's registers, and the gated
+``clk_adapt`` branch within 20 ps of ``clk``. The partition's constraints
+add those 20 ps to the setup and hold uncertainty between ``clk`` and
+``clk_adapt``.

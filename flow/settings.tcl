@@ -1,0 +1,125 @@
+# Flow settings for both levels, read by every stage and by the floorplan check
+
+set level $::env(LEVEL)
+set threads 8
+set out_dir build/flow/$level
+
+# levels
+array set design_name {partition iqse_partition top iqse}
+array set rtl_dirs {partition {rtl/common rtl/partition} top {rtl/common rtl/top}}
+set design $design_name($level)
+set partition_rtl rtl/partition/iqse_partition.v
+
+# kit
+set kit build/kit/asap7
+set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set vts {L R}
+set cell_lefs {}
+foreach vt $vts { lappend cell_lefs $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+set regfile fakeregfile_128x64
+set logram fakeram_256x64
+set macro_lefs [list $kit/lef/$regfile.lef $kit/lef/$logram.lef]
+set rc_script $kit/setRC.tcl
+
+# Liberty by corner
+set corners {SS FF TT}
+array set corner_lower {SS ss FF ff TT tt}
+proc cell_libs {corner} {
+    global kit vts
+    set files {}
+    foreach vt $vts {
+        set vtname ${vt}VT
+        foreach group {AO OA SIMPLE} { lappend files $kit/lib/NLDM/asap7sc7p5t_${group}_${vtname}_${corner}_nldm_211120.lib.gz }
+        lappend files $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vtname}_${corner}_nldm_220122.lib.gz
+        lappend files $kit/lib/NLDM/asap7sc7p5t_SEQ_${vtname}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+# The SRAMs have a typical view only, used at every corner.
+set macro_libs [list $kit/lib/NLDM/$regfile.lib $kit/lib/NLDM/$logram.lib]
+
+# cells
+# DFFHQx4 has Q and no scan twin, and SDF and ICG cells come only from scan and clock gating.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set flop_pattern {^DFFHQNx([123])_ASAP7_75t_([LR])$}
+set scan_flop_format SDFHx%s_ASAP7_75t_%s
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell BUFx2_ASAP7_75t_L
+
+# synthesis
+set synth_corner SS
+set synth_period 1142.8
+# ABC sees four buffer inputs on every output.
+set synth_load 3.898
+set synth_args {-booth -extra-map +/choices/kogge-stone.v}
+set clock_gate_min_flops 8
+
+# constraints
+array set sdc_func {partition constraints/iqse_partition.func.sdc top constraints/iqse.func.sdc}
+array set sdc_shift {partition constraints/iqse_partition.shift.sdc top constraints/iqse.shift.sdc}
+set sdc $sdc_func($level)
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set start_utilization 0.53
+set partition_aspect 1.2
+set core_margin 1.08
+set macro_halo 1.08
+set hold_band_width 3.24
+set hold_band_density 40
+
+# pins
+set pin_layer_vertical M5
+set pin_width 0.024
+set pin_length 0.240
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+set pin_spacing_tracks 4
+
+# top floorplan
+set channel_width 5.0
+# Partition origins sit on both the site and the M5 track grid, so that
+# their pins land on the top's tracks.
+set block_pitch 0.432
+set band_height 4.32
+set centre_width 55.0
+
+# power grid
+array set supply_layer {partition M5 top M9}
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.5
+
+# routing layers
+array set min_layer {partition M2 top M2}
+array set max_layer {partition M5 top M7}
+
+# scan
+array set chain_count {partition 8 top 4}
+array set chain_first {partition 0 top 32}
+set scan_enable_port scan_en
+
+# placement
+set place_density 0.62
+set repair_max_fanout 16
+set max_wire_length 100
+set slew_margin 10
+set port_buffer BUFx4f_ASAP7_75t_L
+set setup_margin 10
+
+# top
+set adapt_gate u_clock_divider.u_gate.u_cell
+set top_strap_width 1.6
+set m8_pitch 10.8
+set m8_spacing 3.8
+set m8_offset 2.7
+# Feed points land on a 40 um grid per rail, VDD and VSS 20 um apart.
+set m9_pitch 40.0
+set m9_spacing 18.4
+set m9_offset 10.0
