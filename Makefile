@@ -20,7 +20,7 @@ run = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: flow kit synth-partition floorplan-partition place-partition ci-partition views-partition \
 	synth-top floorplan-top place-top ci-top check-vt check-floorplan check-floorplan-partition \
-	check-floorplan-top images clean-flow
+	check-floorplan-top images clean-flow ci ci-model ci-function ci-views ci-early ci-floorplan
 .DELETE_ON_ERROR:
 
 # Both levels through detailed placement, with their checks
@@ -127,3 +127,33 @@ images: $(P)/7_detail_place.png $(T)/7_detail_place.png
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# landing checks
+# The top's early sign-off needs the partition's views, which CI writes from
+# the globally placed partition.
+SIGNOFF_OUT := build/signoff/ci
+ci: ci-model ci-function ci-partition ci-early ci-floorplan check-vt
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+
+ci-function:
+	signoff run signoff/iqse.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_function
+	signoff run signoff/iqse_partition.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_partition_function
+
+ci-views: $(P)/5_scan_stitch.odb flow/views.tcl
+	@mkdir -p $(P)/views
+	$(call run,LEVEL=partition STAGE=5_scan_stitch CORNER=SS $(OPENROAD) flow/views.tcl,$(P)/views/SS.log)
+	$(call run,LEVEL=partition STAGE=5_scan_stitch CORNER=FF $(OPENROAD) flow/views.tcl,$(P)/views/FF.log)
+	$(call run,LEVEL=partition STAGE=5_scan_stitch CORNER=TT $(OPENROAD) flow/views.tcl,$(P)/views/TT.log)
+
+ci-early: $(P)/5_scan_stitch.odb $(T)/1_synth.v ci-views
+	signoff run signoff/iqse_partition.toml --early $(P)/5_scan_stitch.odb --out $(SIGNOFF_OUT)/iqse_partition_early
+	signoff run signoff/iqse.toml --early $(T)/1_synth.v --out $(SIGNOFF_OUT)/iqse_early
+
+ci-floorplan: $(P)/5_scan_stitch.odb scripts/check_floorplan.tcl
+	$(call run,LEVEL=partition PLACED=$(P)/5_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl,$(P)/ci_floorplan.log)
+	@tail -n1 $(P)/ci_floorplan.log
+
+# clock tree, routing and hand-off
+-include flow/route.mk

@@ -54,6 +54,7 @@
       "rtl/top/iqse_phase_loop.v",
       "rtl/top/iqse_registers.v",
       "rtl/top/iqse_reset.v",
+      "rtl/top/iqse_reset_copy.v",
       "rtl/top/iqse_sincos_table.v",
       "rtl/top/iqse_tap_adapt.v",
       "rtl/top/iqse_tap_integrator.v",

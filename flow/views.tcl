@@ -4,7 +4,9 @@ source flow/load.tcl
 set corner $::env(CORNER)
 set flow_corners [list $corner]
 set_thread_count $threads
-read_db $out_dir/7_detail_place.odb
+# CI writes early views from the globally placed database.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "7_detail_place"}]
+read_db $out_dir/$stage.odb
 read_libraries
 set ::writing_views 1
 read_sdc $sdc

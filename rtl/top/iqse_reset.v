@@ -7,25 +7,32 @@ module iqse_reset (
     output       reset_any
 );
 
-reg       stage1_n;
-reg       stage2_top_n;
-reg [3:0] stage2_partition_n;
+reg        stage1_n;
+wire       stage2_top_n;
+wire [3:0] stage2_partition_n;
 
 // Stage 1 at the north centre
 always @(posedge clk) begin
     stage1_n <= rst_n;
 end
 
-// Stage 2, one register per destination
-// The five copies share one input, so synthesis must be told to keep them
-// apart, because each is placed beside its own destination.
-always @(posedge clk) begin
-    stage2_top_n <= stage1_n;
-end
+// Stage 2, one register per destination, each placed beside it
+iqse_reset_copy u_stage2_top (
+    .clk (clk),
+    .d   (stage1_n),
+    .q   (stage2_top_n)
+);
 
-always @(posedge clk) begin
-    stage2_partition_n <= {4{stage1_n}};
-end
+genvar part;
+generate
+    for (part = 0; part < 4; part = part + 1) begin : stage2_partition
+        iqse_reset_copy u_copy (
+            .clk (clk),
+            .d   (stage1_n),
+            .q   (stage2_partition_n[part])
+        );
+    end
+endgenerate
 
 // Stage 3 of the top logic
 always @(posedge clk) begin
