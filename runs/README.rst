@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that reached a stage, newest last. Slack is at SS for setup
+and at FF for hold, in ps, with 35 ps setup and 8 ps hold uncertainty and 5%
+derates (10% on the SRAMs). Clocks are ideal before the tree. Area is the
+standard-cell area without the SRAMs. Figures that rest on the SRAMs' typical
+views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - cells
+     - area um2
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+   * - placement-1
+     - iqse_partition
+     - global placement, GRAD_ENGINES 1
+     - 53,508
+     - 6,506
+     - -1039.8
+     - -1,035,034
+     - -14.8
+     - not routed
+     - not routed
+   * - placement-2
+     - iqse_partition
+     - detailed placement after repair
+     - 54,459
+     - 6,607
+     - +0.6
+     - 0
+     - -16.9
+     - 0 (scratch global route)
+     - not routed
+   * - placement-2
+     - iqse
+     - detailed placement
+     - 14,713
+     - 1,987
+     - +19.5
+     - 0
+     - -8.9
+     - 0 (scratch global route)
+     - not routed
+   * - placement-3
+     - iqse
+     - detailed placement, reset copies kept
+     - 14,810
+     - 1,997
+     - +9.3
+     - 0
+     - -10.2
+     - not run
+     - not routed
+
+The records of the runs that decided something are in this folder:
+placement.rst.
