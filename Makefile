@@ -151,9 +151,9 @@ ci-early: $(P)/5_scan_stitch.odb $(T)/1_synth.v ci-views
 	signoff run signoff/iqse_partition.toml --early $(P)/5_scan_stitch.odb --out $(SIGNOFF_OUT)/iqse_partition_early
 	signoff run signoff/iqse.toml --early $(T)/1_synth.v --out $(SIGNOFF_OUT)/iqse_early
 
-ci-floorplan: $(P)/5_scan_stitch.odb scripts/check_floorplan.tcl
-	$(call run,LEVEL=partition PLACED=$(P)/5_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl,$(P)/ci_floorplan.log)
-	@tail -n1 $(P)/ci_floorplan.log
+# Cells overlap the SRAMs until legalization, so the floorplan targets are
+# judged on the detailed placement.
+ci-floorplan: check-floorplan-partition
 
 # clock tree, routing and hand-off
 -include flow/route.mk

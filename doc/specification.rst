@@ -403,7 +403,10 @@ After the walk of window W, each partition sends ten words on
 ``adapt_grad_data``, two 19-bit sums each, word j in the ``clk_adapt`` cycle
 that starts at edge ``T_{W+2} + 18 + 2j`` (j = 0 to 9), with
 ``adapt_grad_valid`` high and ``adapt_grad_update`` set when the walked half
-was filled. Outside those cycles both flags are low.
+was filled. Outside those cycles both flags are low. The sums of a walk of a half that was not
+filled are zero. While a reset enters, ``clk_adapt`` runs at the ``clk`` rate
+for up to two cycles before the partition's own reset register acts, and the
+``adapt_grad_`` outputs in those cycles carry no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +551,46 @@ words are offered to the SRAMs from edge ``T_{W+2} + 46``, word 2e then word
 packet read of that SRAM is presented at the same edge. An entry that is due
 while the previous one is still waiting is dropped and sets
 ``LOG_STATUS.overflow``.
+
+Floorplan
+---------
+
+The block is a strip between carrier recovery to the north and the FEC
+decoder to the south. Data enters on the north edge and leaves on the south
+edge in symbol order from west to east, and ``clk`` and ``rst_n`` enter at
+the north centre. The sizes below come from the first synthesis of the
+current RTL and are not frozen yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - ``u_part0`` to ``u_part3``
+     - 127.0 x 106.4 um each, R0
+     - one partition each, 53.4% utilization at the start
+   * - channels between ``u_part0`` and ``u_part1``, and ``u_part2`` and ``u_part3``
+     - 5.2 um
+     - no cells
+   * - centre column between ``u_part1`` and ``u_part2``
+     - 55.3 um
+     - phase loops, integrators, window counter, packets, logger, both log SRAMs flush with the column's sides and pins facing inward
+   * - north and south bands
+     - 4.3 um
+     - port buffers in slot order, repeaters of the ``loop_`` and ``adapt_`` nets
+   * - die
+     - 576.3 x 117.2 um (4.9:1)
+     -
+
+A partition is sized from its synthesized cell area with scan (6,340 um2)
+and its two regfiles (562 um2) at 53%. Its regfiles stand flush with its
+west edge, mirrored so that their pins face the logic, with a band for hold
+buffers along the pin edge. ``in_`` pins are on the north edge in slot
+order, ``out_`` pins on the south edge in symbol order, and the ``loop_``,
+``adapt_``, clock, reset and scan pins at the middle of the north edge.
+Partitions route on M1 to M5 with their supply on M5 straps. The top routes
+on M1 to M7 and builds its grid on M8 and M9.
 
 Clocks
 ------

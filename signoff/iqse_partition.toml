@@ -60,6 +60,14 @@ sdc = ["constraints/iqse_partition.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# The partition's own ports, driven from the model's partition traces, show
+# reset values and filled-bit paths that the top's reset and discard rules
+# mask at the top's ports.
+[[extra_bench]]
+top = "iqse_partition_tb"
+files = ["tb/iqse_partition_tb.sv"]
+plusargs = ["+test=part_resets", "+test=part_adapt"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
