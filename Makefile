@@ -132,7 +132,14 @@ clean-flow:
 # The top's early sign-off needs the partition's views, which CI writes from
 # the globally placed partition.
 SIGNOFF_OUT := build/signoff/ci
-ci: ci-model ci-function ci-partition ci-early ci-floorplan check-vt
+CI_STEPS := ci-model ci-function ci-partition ci-early ci-floorplan check-vt
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+		$(MAKE) --no-print-directory $$step || { echo "ci: $$passed passed, 1 failed ($$step)"; exit 1; }; \
+		passed=$$((passed + 1)); \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
