@@ -164,3 +164,6 @@ ci-floorplan: check-floorplan-partition
 
 # clock tree, routing and hand-off
 -include flow/route.mk
+
+# own simulation checks of the netlists
+-include scripts/checks.mk
