@@ -137,6 +137,10 @@ foreach stripe $stripes {
         if {$loads == 0} {
             odb::dbNet_destroy $tied
             if {$tie ne "" && [string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
+        } else {
+            # The tie also holds SRAM pins low. It keeps the port's name
+            # otherwise, and write_verilog then shorts it to the chain's end.
+            $tied rename "scan_out_${index}_tie"
         }
     }
     $scan_out connect $net
