@@ -60,6 +60,26 @@ views are estimates.
      - -10.2
      - not run
      - not routed
+   * - route-1
+     - iqse_partition
+     - detailed route (tie short in the netlist, see routing.rst)
+     - 56,298
+     - 6,769
+     - +34.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+   * - route-2
+     - iqse_partition
+     - detailed route and GDS, scan_out tie renamed
+     - 56,298
+     - 6,769
+     - +34.9
+     - 0
+     - +10.3
+     - 0
+     - 0
 
 The records of the runs that decided something are in this folder:
-placement.rst.
+placement.rst and routing.rst.

@@ -1,0 +1,28 @@
+# Global route on the partition layers, with repair on its parasitics
+source flow/settings.tcl
+source flow/load.tcl
+source flow/clocked.tcl
+open_clocked_stage 8_cts
+
+# route
+set_global_routing_layer_adjustment $min_layer($level)-$max_layer($level) 0.25
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/9_global_route.congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+read_clocked_sdc
+report_stage 9_global_route.before_repair
+
+# repair
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/9_global_route.congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_tree 9_global_route
+report_stage 9_global_route
+save_stage 9_global_route
