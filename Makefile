@@ -167,3 +167,6 @@ ci-floorplan: check-floorplan-partition
 
 # own simulation checks of the netlists
 -include scripts/checks.mk
+
+# top clock tree, routing and hand-off
+-include flow/route_top.mk
