@@ -34,8 +34,10 @@ column "status" says whether that test or run has been made.
      - A filled bit per half, cleared by reset and restart and set at the
        half's last write. An unfilled half sends sums marked as no update,
        and the top holds its integrators.
-     - The identity run (taps read every window after reset), gate-level
-       runs from random and all-ones starts, and the four-state check.
+     - The identity run (taps read every window after reset), sign-off's
+       gate-level runs of the partition from random and all-ones starts, the
+       partition bench's reset runs, and the four-state Icarus check of both
+       synthesized netlists.
    * - R3
      - medium
      - ``rst_n`` reached the top logic through one register and the
@@ -78,8 +80,9 @@ column "status" says whether that test or run has been made.
        plan at about 2.2 W/mm2 in a partition.
      - 0.5% in the partition and 2.5% in the top, with feed points on a
        40 um grid per rail, VDD and VSS offset by 20 um.
-     - Sign-off's ir check at both levels with those points as sources
-       (not run yet).
+     - Sign-off's ir check at both levels with those points as sources.
+       The partition reads 0.29% fed at its own M5 pins; the top's run with
+       the feed points has not been made.
    * - R8
      - medium
      - No skew budget between levels. The top's gate delays ``clk_adapt``
@@ -88,7 +91,9 @@ column "status" says whether that test or run has been made.
      - Partition registers within 20 ps of the top's, the gated branch
        within 20 ps of ``clk``, and 20 ps more hold uncertainty between
        ``clk`` and ``clk_adapt`` in the partition.
-     - The flat timing script at both corners in both modes (not run yet).
+     - The flat timing script at both corners in both modes, which has not
+       been written yet. The partition's routed clocks are measured (clk
+       193 ps, clk_adapt 219 ps mean insertion at SS).
    * - R9
      - low
      - Hold buffers at the SRAM inputs and in scan shift were missing from
@@ -107,8 +112,9 @@ column "status" says whether that test or run has been made.
      - The partition's constraints add the 20 ps to the setup uncertainty
        between ``clk`` and ``clk_adapt`` in both directions as well, and the
        flat timing script runs setup and hold at the slow and fast corners.
-     - The partition's timing at placement and sign-off, and the flat
-       timing script (not run yet).
+     - The partition's sign-off timing, which passes with the 55 ps setup
+       uncertainty between the clocks. The flat timing script at both
+       corners has not been written yet.
    * - C2
      - medium
      - The first fill after a restart began at the restart window S, whose

@@ -13,32 +13,37 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 
 ![iqse after detailed placement](runs/iqse_placed.png)
 
-The design is **not signed off**. Both levels are placed with setup met at
-the slow corner. The clock trees, routing, GDS and the full `signoff` run
-are still to come, and the open items stand in `signoff/pending`.
+The block is **not signed off**. `iqse_partition` passes its own sign-off
+(SIGNOFF PASS, runs/iqse_partition_signoff.txt): routed, 0 DRC, setup +34.7
+ps at SS and hold +10.1 ps at FF after extraction. The top is placed with
+setup met, and its clock tree, routing, GDS and sign-off run are still to
+come. The open items stand in `signoff/pending`.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | setup WNS +0.6 ps (partition), +9.3 ps (top) after detailed placement, ideal clocks | placement, runs/placement.rst |
-| hold | met at FF | -16.9 ps (partition), -10.2 ps (top) before the clock tree | placement |
-| placed cells | about 117,000 | 4 x 54,459 + 14,810 = 232,646 (taps not counted) | placement |
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF), extracted, routed; top: setup +9.3 ps after placement, ideal clocks | partition sign-off; top placement-3 |
+| hold | met at FF | partition +10.1 ps; top -10.2 ps before its clock tree | as above |
+| placed cells | about 117,000 | 4 x 56,298 + 14,810 = 240,002 after the partition's tree and routing (taps and fill not counted) | route-2, placement-3 |
 | SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | placement |
 | SLVT instances | 0 | 0 in every netlist and database | `make check-vt` |
-| symbols per cycle | 16 | 16 | `signoff --only bench`, workload |
-| phase loop latency | at most 16 cycles | 16 | `signoff --only bench`, loop_latency |
-| skew readout | within 0.03 symbol | 0.137 and -0.093 for 0.150 and -0.100 | `signoff --only bench`, skew |
+| symbols per cycle | 16 | 16 | `signoff`, bench, workload |
+| phase loop latency | at most 16 cycles | 16 | `signoff`, bench, loop_latency |
+| skew readout | within 0.03 symbol | 0.137 and -0.093 for 0.150 and -0.100 | `signoff`, bench, skew |
 | outline | strip about 5:1 | 576.3 x 117.2 um (4.9:1) | placement |
-| partition utilization | 53% at start | 53.4% at start, 55.1% placed | `make check-floorplan` |
+| partition utilization | 53% at start | 53.4% at start, 56.3% routed | partition sign-off |
 | channels between partitions | at most 10 um | 5.2 um | floorplan |
-| static IR drop | 0.5% partition, 2.5% top | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run beyond the function groups and the early checks | |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.29% (fed at its M5 pins); top not run | partition sign-off |
+| clock skew in the partition | | 27.5 ps; clock pin slew 29.4 ps at TT | partition sign-off |
+| scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation (partition routed, top placed) | `make check-scan` |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: function groups and early checks only | runs/iqse_partition_signoff.txt |
 
 The placed cell count is about twice the estimate. Each partition holds 64
 multipliers that the arithmetic needs, and synthesis gives 54,206 cells per
 partition with `GRAD_ENGINES` at 1, the setting nearest the estimate (two
-engines add about 3,000 cells per partition).
+engines add about 3,000 cells per partition). The SRAMs have typical timing
+views only, so every figure that rests on them is an estimate.
 
 ## Layout of the repository
 
