@@ -80,6 +80,16 @@ views are estimates.
      - +10.3
      - 0
      - 0
+   * - route-top-1
+     - iqse
+     - detailed route and GDS, extracted
+     - 17,241
+     - 1,997 at placement
+     - -71.0
+     - -307.7
+     - -25.2
+     - 0
+     - 0
 
 The records of the runs that decided something are in this folder:
-placement.rst and routing.rst.
+placement.rst, routing.rst and top_routing.rst.

@@ -1,0 +1,104 @@
+# Top session set-up and clock reports, on the routed partition's views
+
+set partition_views build/flow/partition/final
+set partition_master iqse_partition
+set log_clock_pin clk
+set clock_layers M4-M7
+
+# The routed partition's own mean insertion delay by clock and corner, as
+# its view sessions measured it
+proc partition_insertion {clock corner} {
+    global partition_views
+    set in [open $partition_views/$corner.log]
+    set text [read $in]
+    close $in
+    if {![regexp "views: $corner $clock mean insertion (\\S+) ps" $text -> value]} {
+        error "clock: no $clock insertion in $partition_views/$corner.log"
+    }
+    return $value
+}
+
+# With both corners in one session, OpenSTA takes a generated clock's
+# latency up to its gate from the slow corner at the fast one too, which
+# puts every clk_adapt sink late at FF by the slow-to-fast difference at
+# the divider's clock pin. Sign-off reads one corner at a time, so the
+# reports take that difference off.
+proc adapt_source_error {} {
+    global adapt_gate
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $adapt_gate/CLK] vertices] 0]
+    set times {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) } [$path tag] -> corner]} { dict set times $corner [sta::time_sta_ui [$path arrival]] }
+    }
+    $paths finish
+    return [expr {[dict get $times SS] - [dict get $times FF]}]
+}
+
+proc corrected {clock corner latency} {
+    if {$clock eq "clk_adapt" && $corner eq "FF"} { return [expr {$latency - [adapt_source_error]}] }
+    return $latency
+}
+
+# Partition clock pins of one clock
+proc partition_clock_pins {clock} {
+    global partition_master
+    set pins {}
+    foreach cell [get_cells -filter "ref_name == $partition_master"] {
+        lappend pins [get_pins [get_full_name $cell]/$clock]
+    }
+    return $pins
+}
+
+# Register clock pins of the top's own registers
+proc top_register_pins {clock} {
+    global partition_master logram
+    set pins {}
+    foreach pin [register_clock_pins $clock] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in [list $partition_master $logram]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Top registers, each partition's registers (pin latency and the view's
+# insertion) and the log SRAMs, against the top's clk registers at each corner
+proc report_top_clocks {name} {
+    global out_dir flow_corners logram log_clock_pin
+    set file $out_dir/$name.clocks.rpt
+    set out [open $file w]
+    foreach corner $flow_corners {
+        set reference [mean_clock_arrival clk $corner]
+        puts $out [format "%s reference: clk registers of the top, mean %.1f ps" $corner $reference]
+        if {$corner eq "FF"} { puts $out [format "FF clk_adapt figures less %.1f ps of slow-corner latency up to the divider" [adapt_source_error]] }
+        foreach clock {clk clk_adapt} {
+            set times [lsort -real [lmap pin [top_register_pins $clock] { corrected $clock $corner [dict get [pin_latency $pin] $corner] }]]
+            set mean [corrected $clock $corner [mean_clock_arrival $clock $corner]]
+            puts $out [format "%s %-9s top registers  mean %6.1f ps (%+6.1f), %6.1f to %6.1f ps" \
+                $corner $clock $mean [expr {$mean - $reference}] [lindex $times 0] [lindex $times end]]
+        }
+        foreach clock {clk clk_adapt} {
+            set inside [partition_insertion $clock $corner]
+            foreach pin [partition_clock_pins $clock] {
+                set latency [corrected $clock $corner [dict get [pin_latency $pin] $corner]]
+                set registers [expr {$latency + $inside}]
+                puts $out [format "%s %-9s %-16s pin %6.1f ps, registers %6.1f ps (%+6.1f)" \
+                    $corner $clock [get_full_name $pin] $latency $registers [expr {$registers - $reference}]]
+            }
+        }
+        foreach cell [get_cells -hierarchical -filter "ref_name == $logram"] {
+            set pin [get_pins [get_full_name $cell]/$log_clock_pin]
+            set latency [dict get [pin_latency $pin] $corner]
+            puts $out [format "%s clk       %-28s %6.1f ps (%+6.1f)" $corner [get_full_name $pin] $latency [expr {$latency - $reference}]]
+        }
+    }
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    puts $out [format "worst clock pin slew %.1f ps, over all corners" $worst]
+    close $out
+    set in [open $file]
+    puts [read $in]
+    close $in
+}

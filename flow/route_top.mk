@@ -1,0 +1,36 @@
+# Top from detailed placement to GDS, on the routed partition's views
+
+ROUTE_TOP_COMMON := $(FLOW_COMMON) flow/clocked.tcl flow/clocked_top.tcl $(TOP_SDC) \
+	$(P)/final/iqse_partition.lef
+TOP_LEFS := $(PARTITION_LEFS) $(KIT)/lef/fakeram_256x64.lef $(P)/final/iqse_partition.lef
+TOP_GDS_INPUTS := $(PARTITION_GDS_INPUTS) $(P)/6_final.gds
+
+.PHONY: cts-top route-top finish-top
+
+cts-top: $(T)/8_cts.odb
+route-top: $(T)/10_detail_route.odb
+finish-top: $(T)/6_final.gds
+
+$(T)/8_cts.odb: $(T)/7_detail_place.odb flow/cts_top.tcl flow/grid_top.tcl flow/balance_top.tcl $(ROUTE_TOP_COMMON)
+	$(call run,LEVEL=top $(OPENROAD) flow/cts_top.tcl,$(T)/8_cts.log)
+	@cat $(T)/8_cts.rpt $(T)/8_cts.clocks.rpt
+
+$(T)/9_global_route.odb: $(T)/8_cts.odb flow/global_route_top.tcl flow/balance_top.tcl $(ROUTE_TOP_COMMON)
+	$(call run,LEVEL=top $(OPENROAD) flow/global_route_top.tcl,$(T)/9_global_route.log)
+	@cat $(T)/9_global_route.rpt
+
+$(T)/10_detail_route.odb: $(T)/9_global_route.odb flow/detail_route_top.tcl $(ROUTE_TOP_COMMON)
+	$(call run,LEVEL=top $(OPENROAD) flow/detail_route_top.tcl,$(T)/10_detail_route.log)
+	@cat $(T)/10_detail_route.rpt
+
+$(T)/6_final.odb: $(T)/10_detail_route.odb flow/finish_top.tcl $(ROUTE_TOP_COMMON)
+	$(call run,LEVEL=top $(OPENROAD) flow/finish_top.tcl,$(T)/6_final.log)
+	@cat $(T)/6_final.rpt
+
+# The partition's own GDS stands in for its abstract, and the fake SRAMs
+# have no layout.
+$(T)/6_final.gds: $(T)/6_final.odb flow/gds.py $(TOP_LEFS) $(TOP_GDS_INPUTS)
+	$(call run,GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -r flow/gds.py -rd design=iqse \
+		-rd def_file=$(T)/6_final.def -rd out=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
+		-rd lefs="$(abspath $(TOP_LEFS))" -rd gds="$(TOP_GDS_INPUTS)",$(T)/6_final_gds.log)
+	@tail -n3 $(T)/6_final_gds.log

@@ -15,17 +15,18 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 
 The block is **not signed off**. `iqse_partition` passes its own sign-off
 (SIGNOFF PASS, runs/iqse_partition_signoff.txt): routed, 0 DRC, setup +34.7
-ps at SS and hold +10.1 ps at FF after extraction. The top is placed with
-setup met, and its clock tree, routing, GDS and sign-off run are still to
-come. The open items stand in `signoff/pending`.
+ps at SS and hold +10.1 ps at FF after extraction. The top is routed with 0
+DRC markers but does not close (setup -71.0 ps at SS, hold -25.2 ps at FF,
+runs/top_routing.rst), and has no sign-off run yet. The open items stand in
+`signoff/pending`.
 
 ## Targets
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF), extracted, routed; top: setup +9.3 ps after placement, ideal clocks | partition sign-off; top placement-3 |
-| hold | met at FF | partition +10.1 ps; top -10.2 ps before its clock tree | as above |
-| placed cells | about 117,000 | 4 x 56,298 + 14,810 = 240,002 after the partition's tree and routing (taps and fill not counted) | route-2, placement-3 |
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF), extracted, routed; top: setup -71.0 ps (SS), hold -25.2 ps (FF), extracted, routed | partition sign-off; top route-top-1 |
+| hold | met at FF | partition +10.1 ps; top -25.2 ps | as above |
+| placed cells | about 117,000 | 4 x 56,298 + 17,241 = 242,433 after routing (taps and fill not counted) | route-2, route-top-1 |
 | SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | placement |
 | SLVT instances | 0 | 0 in every netlist and database | `make check-vt` |
 | symbols per cycle | 16 | 16 | `signoff`, bench, workload |
