@@ -83,7 +83,7 @@ $(T)/1_synth.v: flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(TOP_RTL)
 	$(call run,LEVEL=top $(YOSYS) -c flow/synth.tcl,$(T)/1_synth.log)
 	@grep -A3 "Chip area" $(T)/1_synth.stat.rpt | head -2
 
-$(T)/2_floorplan.odb: $(T)/1_synth.v $(P)/views/iqse_partition.lef flow/floorplan.tcl flow/floorplan_top.tcl \
+$(T)/2_floorplan.odb: $(T)/1_synth.v $(P)/final/iqse_partition.lef flow/floorplan.tcl flow/floorplan_top.tcl \
 		flow/pins.tcl flow/pins_top.tcl flow/pdn_top.tcl $(TOP_SDC) $(FLOW_COMMON)
 	$(call run,LEVEL=top $(OPENROAD) flow/floorplan.tcl,$(T)/2_floorplan.log)
 
@@ -156,7 +156,7 @@ ci-views: $(P)/5_scan_stitch.odb flow/views.tcl
 
 ci-early: $(P)/5_scan_stitch.odb $(T)/1_synth.v ci-views
 	signoff run signoff/iqse_partition.toml --early $(P)/5_scan_stitch.odb --out $(SIGNOFF_OUT)/iqse_partition_early
-	signoff run signoff/iqse.toml --early $(T)/1_synth.v --out $(SIGNOFF_OUT)/iqse_early
+	signoff run signoff/iqse.toml --early $(T)/1_synth.v -D partition_views=$(P)/views --out $(SIGNOFF_OUT)/iqse_early
 
 # Cells overlap the SRAMs until legalization, so the floorplan targets are
 # judged on the detailed placement.
@@ -170,3 +170,21 @@ ci-floorplan: check-floorplan-partition
 
 # top clock tree, routing and hand-off
 -include flow/route_top.mk
+
+# sign-off
+# Every level from the checkout to GDS, then signoff on each level and the
+# own checks. Every step runs, and the target fails if any did.
+SIGNOFF_STEPS := signoff-partition signoff-top check-flat check-scan check-four-state check-vt check-floorplan
+.PHONY: signoff signoff-partition signoff-top
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" && echo "signoff: every level and check passed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+signoff-partition: $(P)/6_final.gds $(P)/final/iqse_partition.lef
+	signoff run signoff/iqse_partition.toml -j 8
+
+signoff-top: $(T)/6_final.gds
+	signoff run signoff/iqse.toml -j 8

@@ -19,7 +19,7 @@ proc delay_load {iterm count} {
     for {set i 0} {$i < $count} {incr i} {
         incr delay_count
         set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_count]
-        set out [odb::dbNet_create $block clkdelay_$delay_count]
+        set out [odb::dbNet_create $block clkdelay_${delay_count}_net]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $out

@@ -1,6 +1,5 @@
 # Top session set-up and clock reports, on the routed partition's views
 
-set partition_views build/flow/partition/final
 set partition_master iqse_partition
 set log_clock_pin clk
 set clock_layers M4-M7

@@ -8,9 +8,6 @@ set_thread_count $stage_threads
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# grid
-pdngen -ripup
-source flow/grid_top.tcl
 clock_wires
 
 # Sinks off the tree
@@ -118,7 +115,9 @@ foreach item $partition_pins {
     set first ""
     for {set stage 0} {$stage < $branch_stages} {incr stage} {
         set buffer [odb::dbInst_create $block $branch_master clkbranch_${name}_$stage]
-        set out [odb::dbNet_create $block clkbranch_${name}_$stage]
+        # A net named as its driver loses its parasitics in OpenSTA's SPEF
+        # reader, which takes the net's nodes for the buffer's pins.
+        set out [odb::dbNet_create $block clkbranch_${name}_${stage}_net]
         $out setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $out

@@ -28,12 +28,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 
 # Balancing again
-# The routes near the north edge detour round its congestion, and the
-# branches to the partitions with them, so the groups are measured again on
-# the routes and the early ones delayed. It comes after the repair, in one
-# pass with the stage delay that the tree stage measured, because a repair
-# after the new nets stopped with an inconsistent parasitics state
-# (EST-0104).
+# On placement parasitics the partition branches read 80 to 100 ps faster
+# than on the global routes, whose figures agree with extraction, so the
+# groups are measured again here and the early ones delayed. It comes after
+# the repair, in one pass with the stage delay that the tree stage measured,
+# because a repair after the new nets stopped with an inconsistent
+# parasitics state (EST-0104).
 source flow/balance_top.tcl
 find_groups
 set before [measure_groups]

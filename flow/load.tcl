@@ -1,7 +1,8 @@
 # Views, checkpoints and reports common to the OpenROAD stages
 
 set flow_corners {SS FF}
-set partition_views build/flow/partition/views
+# The top is placed and routed on the routed partition's abstract and views.
+set partition_views build/flow/partition/final
 
 proc read_lefs {} {
     global tech_lef cell_lefs macro_lefs level partition_views

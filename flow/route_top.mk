@@ -11,7 +11,7 @@ cts-top: $(T)/8_cts.odb
 route-top: $(T)/10_detail_route.odb
 finish-top: $(T)/6_final.gds
 
-$(T)/8_cts.odb: $(T)/7_detail_place.odb flow/cts_top.tcl flow/grid_top.tcl flow/balance_top.tcl $(ROUTE_TOP_COMMON)
+$(T)/8_cts.odb: $(T)/7_detail_place.odb flow/cts_top.tcl flow/balance_top.tcl $(ROUTE_TOP_COMMON)
 	$(call run,LEVEL=top $(OPENROAD) flow/cts_top.tcl,$(T)/8_cts.log)
 	@cat $(T)/8_cts.rpt $(T)/8_cts.clocks.rpt
 

@@ -70,3 +70,25 @@ check-four-state: scripts/four_state_tb.v scripts/cell_models.py
 		grep -q '^four_state: PASS' $(FOUR_STATE)/$$bench.log || status=1; \
 	done; \
 	exit $$status
+
+# flat timing
+# One sta session for each mode and corner, side by side. Each reads both
+# levels' final netlists and parasitics, and fails on a slack or skew miss.
+FLAT := $(CHECKS)/flat
+FLAT_TIMEOUT := 1800
+
+.PHONY: check-flat
+check-flat: scripts/flat_timing.tcl
+	@rm -rf $(FLAT) && mkdir -p $(FLAT)
+	@for mode in func shift; do for corner in SS FF; do \
+		( MODE=$$mode CORNER=$$corner REPORT=$(FLAT)/$${mode}_$$corner timeout $(FLAT_TIMEOUT) \
+			sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1; \
+			echo $$? > $(FLAT)/$${mode}_$$corner.status ) & \
+	done; done; wait
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+		name=$(FLAT)/$${mode}_$$corner; \
+		if test -f $$name.rpt; then cat $$name.rpt; else grep '^flat:\|Error' $$name.log | tail -n 5; fi; \
+		test "$$(cat $$name.status)" = 0 && grep -q "^flat $$mode $$corner: PASS" $$name.rpt 2>/dev/null || status=1; \
+	done; done; \
+	echo "check-flat: $$(test $$status = 0 && echo PASS || echo FAIL)"; exit $$status
