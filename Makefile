@@ -146,7 +146,7 @@ ci-model:
 
 ci-function:
 	signoff run signoff/iqse.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_function
-	signoff run signoff/iqse_partition.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_partition_function
+	signoff run signoff/iqse_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_partition_function
 
 ci-views: $(P)/5_scan_stitch.odb flow/views.tcl
 	@mkdir -p $(P)/views

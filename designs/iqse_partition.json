@@ -41,25 +41,9 @@
     "sync": true
   },
   "bench": {
-    "top": "iqse_tb",
+    "top": "iqse_partition_tb",
     "files": [
-      "rtl/common/iqse_icg.v",
-      "rtl/common/iqse_logram.v",
-      "rtl/common/iqse_regfile.v",
-      "rtl/top/iqse.v",
-      "rtl/top/iqse_answer_mux.v",
-      "rtl/top/iqse_clock_divider.v",
-      "rtl/top/iqse_flags.v",
-      "rtl/top/iqse_logger.v",
-      "rtl/top/iqse_phase_loop.v",
-      "rtl/top/iqse_registers.v",
-      "rtl/top/iqse_reset.v",
-      "rtl/top/iqse_reset_copy.v",
-      "rtl/top/iqse_sincos_table.v",
-      "rtl/top/iqse_tap_adapt.v",
-      "rtl/top/iqse_tap_integrator.v",
-      "rtl/top/iqse_window.v",
-      "tb/iqse_tb.sv"
+      "tb/iqse_partition_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -67,20 +51,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=loop_latency",
-      "+test=packets",
-      "+test=log_burst",
-      "+test=reset_first_even",
-      "+test=reset_first_odd",
-      "+test=reset_mid",
-      "+test=restart",
-      "+test=identity",
-      "+test=cross",
-      "+test=skew"
+      "+test=part_workload",
+      "+test=part_packets",
+      "+test=part_restart",
+      "+test=part_reset_first_even",
+      "+test=part_reset_first_odd",
+      "+test=part_reset_mid",
+      "+test=part_resets",
+      "+test=part_adapt"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_part0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/iqse_model.py",

@@ -29,7 +29,7 @@ Timing at the boundary
    * - ``fec_*``
      - 520 ps of output delay, 5 fF of load
    * - ``scan_*``
-     - scan shift at 10 ns, ``scan_en`` static in functional mode
+     - 18% of the period after ``clk`` in both modes (206 ps at 875 MHz, 1.8 ns in scan shift at 10 ns), ``scan_en`` static in functional operation
 
 ``clk`` enters at the north centre. ``clk_adapt`` is made inside the block
 and never leaves it. There is no asynchronous input.
@@ -50,8 +50,11 @@ The block's grid ends on M9 straps. The static drop was budgeted as 0.5% of
 the supply inside each partition and 2.5% in the top. The top's share
 assumes that the chip's grid lands on the block's M9 straps at points on a
 40 um grid for each rail, with VDD and VSS offset from each other by 20 um,
-which gives two rows of feed points per rail across the strip. A sparser bump
-plan needs the drop analysis to be repeated.
+which gives two rows of feed points per rail across the strip. The top's
+drop is judged with exactly those points as sources: on every M9 strap, 20 um
+above and below the strip's middle line, with the VDD straps 40 um apart and
+each VSS strap 20 um from its VDD neighbours. A sparser bump plan needs the
+drop analysis to be repeated.
 
 Clocks between the levels
 -------------------------

@@ -558,8 +558,9 @@ Floorplan
 The block is a strip between carrier recovery to the north and the FEC
 decoder to the south. Data enters on the north edge and leaves on the south
 edge in symbol order from west to east, and ``clk`` and ``rst_n`` enter at
-the north centre. The sizes below come from the first synthesis of the
-current RTL and are not frozen yet.
+the north centre. The RTL was frozen at commit 3659ed8, and the sizes below
+come from its synthesis. They are the block's outline from then on, and the
+die area is a goal of the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +581,7 @@ current RTL and are not frozen yet.
      - 4.3 um
      - port buffers in slot order, repeaters of the ``loop_`` and ``adapt_`` nets
    * - die
-     - 576.3 x 117.2 um (4.9:1)
+     - 576.288 x 117.180 um (4.92:1), 67,529 um2
      -
 
 A partition is sized from its synthesized cell area with scan (6,340 um2)

@@ -76,9 +76,20 @@ proc measure_groups {{source ""}} {
     return $means
 }
 
+# A gated tree is delayed ahead of its gate, so that the gate takes its
+# clock late, near its registers. With the gate at the root, its test
+# enable (scan_en, budgeted from the registers' mean arrival) missed the
+# gate's setup check by up to 127 ps.
 proc insert_point {group} {
     global roots branches
-    if {[dict exists $roots $group]} { return [dict get $roots $group] }
+    if {[dict exists $roots $group]} {
+        set root [dict get $roots $group]
+        set driver [[$root getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return [[$driver getInst] findITerm CLK]
+        }
+        return $root
+    }
     return [lindex [dict get $branches $group] 0]
 }
 
@@ -101,10 +112,25 @@ proc balance {means delay_ss delay_ff} {
                 set best_error $error
             }
         }
-        if {$best} {
-            delay_load [insert_point $group] $best
-            dict set added $group $best
-        }
+        if {$best} { dict set added $group $best }
+    }
+
+    # The divider's gate feeds the top's clk_adapt tree and every partition's
+    # clk_adapt branch, so the delay that all of them need goes ahead of it.
+    global adapt_gate tree_clock
+    set shared {}
+    dict for {group times} $means {
+        set clock [expr {[dict exists $tree_clock $group] ? [dict get $tree_clock $group] : [lindex [dict get $::branches $group] 2]}]
+        if {$clock eq "clk_adapt"} { lappend shared $group }
+    }
+    set common [tcl::mathfunc::min {*}[lmap group $shared { expr {[dict exists $added $group] ? [dict get $added $group] : 0} }]]
+    if {$common} {
+        delay_load [[[ord::get_db_block] findInst $adapt_gate] findITerm CLK] $common
+        puts "balance: $common delay stages ahead of the divider's gate"
+    }
+    dict for {group count} $added {
+        set own [expr {$group in $shared ? $count - $common : $count}]
+        if {$own} { delay_load [insert_point $group] $own }
     }
     return $added
 }
@@ -127,8 +153,13 @@ proc find_groups {} {
             while {1} {
                 set driver [[$feed getNet] getFirstOutput]
                 set source [$driver getInst]
-                if {![string match clkdelay_* [$source getName]]} break
-                set feed [$source findITerm A]
+                if {[string match clkdelay_* [$source getName]]} {
+                    set feed [$source findITerm A]
+                } elseif {[string match ICG* [[$source getMaster] getName]]} {
+                    set feed [$source findITerm CLK]
+                } else {
+                    break
+                }
             }
             dict set tree_clock $net [expr {[$source getName] eq "clkroot_adapt_buffer" ? "clk_adapt" : "clk"}]
         } elseif {[regexp {^clkbranch_(u_part\d+)_(clk|clk_adapt)_0$} $name -> part pin]} {

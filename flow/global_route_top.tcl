@@ -42,6 +42,15 @@ balance $before 24.5 14.2
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/9_global_route.congestion_repaired.rpt
+
+# Hold and setup once more on the balanced tree, from fresh parasitics
+estimate_parasitics -global_routing
+report_top_clocks 9_global_route.balanced
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/9_global_route.congestion_balanced.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

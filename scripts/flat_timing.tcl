@@ -7,6 +7,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
 set top_dir build/flow/top
+if {[info exists ::env(TOP_DIR)]} { set top_dir $::env(TOP_DIR) }
 set partition_dir build/flow/partition
 set skew_budget 20.0
 

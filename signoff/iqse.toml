@@ -6,11 +6,12 @@ patience = 4
 # and runs the early check with -D partition_views=build/flow/partition/views.
 [vars]
 partition_views = "build/flow/partition/final"
+top_dir = "build/flow/top"
 
 [files]
-synth = "build/flow/top/1_synth.v"
-odb = "build/flow/top/6_final.odb"
-gds = "build/flow/top/6_final.gds"
+synth = "$top_dir/1_synth.v"
+odb = "$top_dir/6_final.odb"
+gds = "$top_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -68,6 +69,11 @@ input_ns = [0.0, 0.46]
 name = "fec_*"
 modes = ["shift"]
 output_ns = [0.0, 0.52]
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 67529
 
 # Feed points of the chip's grid on the M9 straps, written by
 # scripts/feed_points.tcl from the top's floorplan

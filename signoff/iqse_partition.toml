@@ -60,13 +60,42 @@ sdc = ["constraints/iqse_partition.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
-# The partition's own ports, driven from the model's partition traces, show
-# reset values and filled-bit paths that the top's reset and discard rules
-# mask at the top's ports.
+# Top testbench, all four copies
 [[extra_bench]]
-top = "iqse_partition_tb"
-files = ["tb/iqse_partition_tb.sv"]
-plusargs = ["+test=part_resets", "+test=part_adapt"]
+top = "iqse_tb"
+files = [
+    "rtl/common/iqse_icg.v",
+    "rtl/common/iqse_logram.v",
+    "rtl/common/iqse_regfile.v",
+    "rtl/top/iqse.v",
+    "rtl/top/iqse_answer_mux.v",
+    "rtl/top/iqse_clock_divider.v",
+    "rtl/top/iqse_flags.v",
+    "rtl/top/iqse_logger.v",
+    "rtl/top/iqse_phase_loop.v",
+    "rtl/top/iqse_registers.v",
+    "rtl/top/iqse_reset.v",
+    "rtl/top/iqse_reset_copy.v",
+    "rtl/top/iqse_sincos_table.v",
+    "rtl/top/iqse_tap_adapt.v",
+    "rtl/top/iqse_tap_integrator.v",
+    "rtl/top/iqse_window.v",
+    "tb/iqse_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=workload",
+    "+test=loop_latency",
+    "+test=packets",
+    "+test=log_burst",
+    "+test=reset_first_even",
+    "+test=reset_first_odd",
+    "+test=reset_mid",
+    "+test=restart",
+    "+test=identity",
+    "+test=cross",
+    "+test=skew",
+]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,8 +3,9 @@
 
 module iqse_partition_tb;
 
-  localparam int MAX_LINES = 10000;
+  localparam int MAX_LINES = 20000;
   localparam int MAX_REPORTS = 12;
+  localparam int LATENCY = 8;
 
   logic         clk;
   logic         clk_adapt;
@@ -64,14 +65,18 @@ module iqse_partition_tb;
   // case lines
   // stim: {end, clk_adapt edge, rst_n, in_valid, in_overhead, adapt_window,
   //        adapt_restart, adapt_tap_valid, adapt_tap_data, sincos y, sincos x, in_y, in_x}
-  // expected: {mask[3:0], grad_valid, grad_update, grad_data, perr y, perr x, dec y, dec x, soft y, soft x}
+  // expected: {data, mask[3:0], grad_valid, grad_update, grad_data, perr y, perr x, dec y, dec x, soft y, soft x}
+  // data marks the output of an input data cycle that no reset dropped
   logic [159:0] stim [0:MAX_LINES-1];
-  logic [143:0] expected [0:MAX_LINES-1];
+  logic [144:0] expected [0:MAX_LINES-1];
 
   string test_name;
   int    line_count;
   int    errors;
   int    compares;
+  int    check_errors;
+  int    input_data_cycles;
+  int    output_symbols;
 
   function automatic real clock_period();
     real value;
@@ -113,14 +118,16 @@ module iqse_partition_tb;
 
   // outputs against the model
   task automatic compare(int cycle);
-    logic [143:0] line;
+    logic [144:0] line;
     logic [3:0]   mask;
+    int           earlier_errors;
 
     line = expected[cycle];
     mask = line[143:140];
 
     if (mask[0]) begin
       compares++;
+      earlier_errors = errors;
       if (out_x_soft !== line[31:0])
         mismatch(cycle, "out_x_soft", 64'(line[31:0]), 64'(out_x_soft));
       if (out_y_soft !== line[63:32])
@@ -129,6 +136,8 @@ module iqse_partition_tb;
         mismatch(cycle, "out_x_dec", 64'(line[71:64]), 64'(out_x_dec));
       if (out_y_dec !== line[79:72])
         mismatch(cycle, "out_y_dec", 64'(line[79:72]), 64'(out_y_dec));
+      if (line[144] && errors == earlier_errors)
+        output_symbols += 4;
     end
 
     if (mask[1]) begin
@@ -163,6 +172,9 @@ module iqse_partition_tb;
     period_ns = clock_period();
     errors = 0;
     compares = 0;
+    check_errors = 0;
+    input_data_cycles = 0;
+    output_symbols = 0;
 
     rst_n = 1'b0;
     in_valid = 1'b0;
@@ -234,13 +246,35 @@ module iqse_partition_tb;
       adapt_gate = stim[cycle][158];
       #(period_ns * 0.6);
       compare(cycle);
+
+      // accepted input data cycles
+      if (cycle > 0 && cycle + LATENCY < line_count && stim[cycle - 1][157] && in_valid && !in_overhead)
+        input_data_cycles++;
     end
 
-    $display("compared %0d masked groups: %0d mismatches with the model", compares, errors);
+    $display("FIGURE cycles %0d", line_count);
+
+    // The sustained workload has no reset after the first, so every input
+    // data cycle must leave as four symbols that match the model.
+    if (test_name == "part_workload") begin
+      if (input_data_cycles == 0) begin
+        check_errors++;
+        $display("workload: no accepted input data cycles");
+      end else begin
+        $display("FIGURE symbols_per_cycle %0.3f", real'(output_symbols) / real'(input_data_cycles));
+        if (output_symbols != 4 * input_data_cycles) begin
+          check_errors++;
+          $display("workload: %0d output symbols for %0d input data cycles", output_symbols, input_data_cycles);
+        end
+      end
+    end
+
+    $display("compared %0d masked groups: %0d mismatches with the model, %0d failed checks",
+             compares, errors, check_errors);
     if (compares == 0)
       $display("BENCH FAIL the case masks every cycle");
-    else if (errors != 0)
-      $display("BENCH FAIL %0d mismatches", errors);
+    else if (errors != 0 || check_errors != 0)
+      $display("BENCH FAIL %0d mismatches, %0d failed checks", errors, check_errors);
     else
       $display("BENCH PASS");
     $finish;
