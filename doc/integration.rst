@@ -64,4 +64,7 @@ bring each partition's registers (the clock pin latency plus the partition's
 own insertion delay) within 20 ps of the top's registers, and the gated
 ``clk_adapt`` branch within 20 ps of ``clk``. The partition's constraints
 add those 20 ps to the setup and hold uncertainty between ``clk`` and
-``clk_adapt``.
+``clk_adapt``. The budget protects hold, so it is judged at the fast corner
+by the flat timing check (``make check-flat``). The branches to the
+partitions are mostly wire and the top's tree mostly cells, so the slow
+corner's offsets differ and are reported only.

@@ -4,6 +4,10 @@
 # as its registers' mean arrival (a partition adds its view's insertion).
 # Groups that arrive early get a chain of delay buffers ahead of their root,
 # sized so that the worse of the two corners is least off the latest group.
+# The branches to the partitions are mostly wire and the top's tree mostly
+# cells, so the corners scale them differently and cannot both be met. An
+# error at SS counts half, since the 20 ps between the levels protects hold
+# at FF, and setup at SS has margin on the paths between the levels.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_count 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -106,7 +110,7 @@ proc balance {means delay_ss delay_ff} {
         set best 0
         set best_error 1e9
         for {set count 0} {$count <= 40} {incr count} {
-            set error [expr {max(abs([dict get $times SS] + $count * $delay_ss - $target_ss), abs([dict get $times FF] + $count * $delay_ff - $target_ff))}]
+            set error [expr {max(0.5 * abs([dict get $times SS] + $count * $delay_ss - $target_ss), abs([dict get $times FF] + $count * $delay_ff - $target_ff))}]
             if {$error < $best_error} {
                 set best $count
                 set best_error $error

@@ -115,11 +115,13 @@ set setup_margin 10
 
 # top
 set adapt_gate u_clock_divider.u_gate.u_cell
-set top_strap_width 1.6
-set m8_pitch 10.8
-set m8_spacing 3.8
-set m8_offset 2.7
+set top_strap_width 1.7
+set m8_pitch 5.4
+set m8_spacing 1.0
+set m8_offset 1.35
 # Feed points land on a 40 um grid per rail, VDD and VSS 20 um apart.
 set m9_pitch 40.0
-set m9_spacing 18.4
-set m9_offset 10.0
+set m9_vss_centre 10.8
+set m9_fingers 5
+set m9_finger_width 2.0
+set m9_finger_pitch 3.6

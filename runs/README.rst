@@ -90,6 +90,37 @@ views are estimates.
      - -25.2
      - 0
      - 0
+   * - route-top-2
+     - iqse
+     - detailed route, no timing repair at global route; ECO abandoned
+     - 16,815
+     - 2,166
+     - -21.5
+     - -160.1
+     - -137.6
+     - 0
+     - 0
+   * - route-top-3
+     - iqse
+     - GDS and full sign-off (SIGNOFF FAIL)
+     - 18,295
+     - 2,273
+     - -131.9
+     - -423.7
+     - -16.4
+     - 0
+     - 0 router, 552 deck (M6.W.2, V7.M7.EN.1)
+   * - route-top-4
+     - iqse
+     - GDS, gated trees delayed ahead of their gates, hold repair after the rebalance
+     - 18,759
+     - 2,308
+     - +19.5
+     - 0
+     - +3.7 (+0.1 at SS)
+     - 0
+     - 0 router, deck not run
 
 The records of the runs that decided something are in this folder:
-placement.rst, routing.rst and top_routing.rst.
+placement.rst, routing.rst, top_routing.rst and top_closure.rst. Cell counts
+of the top are after detailed routing, without taps and fill.

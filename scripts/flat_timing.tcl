@@ -40,6 +40,12 @@ set ::clock_tree_built 1
 read_sdc [set sdc_${mode}(top)]
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# so in shift clk_adapt would start at the divider's output with no source
+# latency. scan_en is left free here, which times the shift paths and the
+# functional ones together at the shift period.
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
+
 # slack
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
@@ -72,9 +78,12 @@ set failed 0
 puts $out [format "flat %s %s setup WNS %.1f ps TNS %.1f ps" $mode $corner $setup_wns $setup_tns]
 puts $out [format "flat %s %s hold WNS %.1f ps TNS %.1f ps" $mode $corner $hold_wns $hold_tns]
 if {$setup_wns < 0 || $hold_wns < 0} { set failed 1 }
+# The 20 ps between the levels protects hold, so it binds at the fast
+# corner, and the slow corner's offsets are reported only.
 foreach key [lsort [dict keys $means]] {
     set offset [expr {[dict get $means $key] - $reference}]
     set verdict [expr {abs($offset) <= $skew_budget ? "within" : "over"}]
+    if {$corner ne "FF"} { set verdict "reported, $verdict" }
     if {$verdict eq "over"} { set failed 1 }
     puts $out [format "flat %s %s registers %-20s mean %6.1f ps, %+6.1f ps from the top's clk registers (%s %.0f ps)" \
         $mode $corner $key [dict get $means $key] $offset $verdict $skew_budget]

@@ -1,0 +1,101 @@
+Closure of the top
+==================
+
+These runs took ``iqse`` from its placement to a routed, extracted and
+signed-off database on the routed partition's views. Setup and hold are at
+SS and FF in ps after extraction unless a stage is named.
+
+Clock nets named like their buffers
+-----------------------------------
+
+The previous record (top_routing.rst) blamed global routing for detours that
+detailed routing did not take. That diagnosis was wrong. The tree stage had
+given each partition branch net and each delay net the name of the buffer
+that drives it (``clkbranch_u_part0_clk_1`` was both). A SPEF reader then
+takes the net's nodes for pins of the buffer:
+
+::
+
+    Warning 1652: build/flow/top/6_final.spef line 998003, pin clkbranch_u_part0_clk_adapt_1:10 not found.
+    (6,769 such lines in the first flat timing run)
+
+OpenSTA in sta drops those nets' parasitics with the warning, and OpenROAD
+drops them silently, so the branches read about 80 ps fast once extracted.
+Yosys also refused the netlist for signoff's power and IR checks (``Cannot
+add cell `\clkbranch_u_part0_clk_0' because a signal with the same name was
+already created``). With the nets renamed, the same routed database read the
+partitions 64 to 103 ps late at SS instead of 17 to 79 ps early, which is
+what global routing had estimated. The tree stage and the balance now name
+every new net ``<buffer>_net``, and the global-route rebalance stays.
+
+.. list-table:: u_part0's clock pin on one routed database, SS
+   :header-rows: 1
+
+   * - parasitics
+     - pin latency ps
+   * - extracted, nets named like their buffers
+     - 229.8
+   * - extracted, nets renamed
+     - 384.5
+   * - global route estimate
+     - 414.1
+
+Runs
+----
+
+route-top-2 took the tree to detailed routing with the rebalance and timing
+repair at global route removed, on the wrong diagnosis above. The extracted
+database had 665 hold misses to -161 ps, and a scripted ECO on it (balance,
+repair, incremental detailed route) moved 18,000 cells in legalisation,
+cleared 2,583 routed nets and stopped at 320,000 routing violations. It was
+abandoned and is not part of the flow.
+
+route-top-3 restored the rebalance at global route and took the top to GDS.
+Its full sign-off run gave SIGNOFF FAIL on three checks:
+
+::
+
+    FAIL  slack        31 of 36 items passed
+            fail setup/func/SS: -0.11209 ns (at least 0), scan_en to u_part2/scan_en; 7 of 5711 endpoints miss
+            fail hold/func/FF: -0.016356 ns (at least 0), u_part2/adapt_grad_update to u_tap_adapt.captured_update[2]$_SDFF_PP0_/D; 53 of 5711 endpoints miss
+    FAIL  ir           0 of 2 items passed
+            fail drop/VSS: 4.0611 % (at most 2.5), 28.4 mV at u_part0 (63.276, 58.59)
+            fail drop/VDD: 6.0551 % (at most 2.5), 42.4 mV at u_part0 (63.468, 58.59)
+
+Every setup miss was ``scan_en`` at a clock gate. The gates stood at the
+root, so they took their clock about 570 ps before the registers' mean
+arrival, from which the port budget counts. The balance now puts each gated
+tree's delay ahead of its gate, and the delay that the divider's branches
+share ahead of the divider. The hold misses came from the rebalance at
+global route, which followed the repair there. The stage now repairs again
+on the balanced tree.
+
+Power grid
+----------
+
+The IR check of route-top-3 fed each rail at one point per bump on a 1.6 um
+M9 strap. Two changes were judged on a copy of that database with its grid
+rebuilt, by ``signoff run --only power,ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid and feed
+     - VDD drop
+     - VSS drop
+   * - one 1.6 um M9 strap per column, one point per bump
+     - 6.06%
+     - 4.06%
+   * - the same straps, each bump a 16 um pad (8 points along the strap)
+     - 4.23%
+     - 3.13%
+   * - four 2 um M9 fingers per column, each bump a 16 um pad over them
+     - 3.44%
+     - 2.03%
+
+M9 allows 2 um at most (M9.W.5), so a column is a group of fingers. The worst
+node in each case is a partition's supply node near its centre. The top's
+own cells see at most 1.07% on VDD and 0.86% on VSS with the fingers. The
+vias from M5 to M8 near that node carry up to 0.47 mA per cut, which points
+at the partition's current entering the top's grid near its centre rather
+than over its whole area. This was not checked further.

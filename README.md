@@ -11,40 +11,52 @@ The block runs at 875 MHz on ASAP7 with LVT and RVT cells only, as four
 hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 (`iqse`) with 10 SRAMs.
 
-![iqse after detailed placement](runs/iqse_placed.png)
+![iqse routed](runs/iqse_routed.png)
 
 The block is **not signed off**. `iqse_partition` passes its own sign-off
-(SIGNOFF PASS, runs/iqse_partition_signoff.txt): routed, 0 DRC, setup +34.7
-ps at SS and hold +10.1 ps at FF after extraction. The top is routed with 0
-DRC markers but does not close (setup -71.0 ps at SS, hold -25.2 ps at FF,
-runs/top_routing.rst), and has no sign-off run yet. The open items stand in
-`signoff/pending`.
+(SIGNOFF PASS, runs/iqse_partition_signoff.txt). The top `iqse` is routed,
+extracted and meets setup and hold in every mode and corner, flat as well,
+but its full sign-off run fails on the power grid's drop, DRC in the grid's
+via stacks, the port registers' clock skew and the 20 ps between the levels
+(runs/top_closure.rst). Every miss stands in `signoff/pending` with its
+figure.
+
+**RTL freeze**: the RTL is frozen at commit 3659ed8, its last change. From
+then on an RTL change needs a reason from a report, a review or a failing
+test. **Outline**: from the frozen RTL's synthesis, each partition is 127.0 x
+106.4 um at 53.4% starting utilization, and the die is 576.288 x 117.180 um
+(4.92:1), `die_area_um2` 67,529, with 5.2 um channels. The die area is a goal
+of the top's sign-off (signoff/iqse.toml).
 
 ## Targets
 
+Figures are from the runs named, after routing and extraction. Those that
+rest on the SRAMs' typical-only views are estimates.
+
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF), extracted, routed; top: setup -71.0 ps (SS), hold -25.2 ps (FF), extracted, routed | partition sign-off; top route-top-1 |
-| hold | met at FF | partition +10.1 ps; top -25.2 ps | as above |
-| placed cells | about 117,000 | 4 x 56,298 + 17,241 = 242,433 after routing (taps and fill not counted) | route-2, route-top-1 |
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF); top: setup +19.5 ps (SS), hold +0.1 ps (SS) and +3.7 ps (FF) | partition sign-off; route-top-4 |
+| flat timing, both levels | met in both modes at SS and FF | setup +9.9 ps (SS), hold +2.8 ps (FF), both modes | route-top-4, `make check-flat` |
+| skew between the levels | partition registers within 20 ps of the top's at FF | -5.3 to +19.8 ps on `clk`, +5.1 to +46.6 ps on `clk_adapt` (u_part0 over) | route-top-4, `make check-flat` |
+| placed cells | about 117,000 | 4 x 56,298 + 18,759 = 243,951 after routing (taps and fill not counted) | route-2, route-top-4 |
 | SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | placement |
 | SLVT instances | 0 | 0 in every netlist and database | `make check-vt` |
 | symbols per cycle | 16 | 16 | `signoff`, bench, workload |
 | phase loop latency | at most 16 cycles | 16 | `signoff`, bench, loop_latency |
 | skew readout | within 0.03 symbol | 0.137 and -0.093 for 0.150 and -0.100 | `signoff`, bench, skew |
-| outline | strip about 5:1 | 576.3 x 117.2 um (4.9:1) | placement |
+| outline | strip about 5:1 | 576.288 x 117.180 um (4.92:1) | placement |
 | partition utilization | 53% at start | 53.4% at start, 56.3% routed | partition sign-off |
 | channels between partitions | at most 10 um | 5.2 um | floorplan |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.29% (fed at its M5 pins); top not run | partition sign-off |
-| clock skew in the partition | | 27.5 ps; clock pin slew 29.4 ps at TT | partition sign-off |
-| scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation (partition routed, top placed) | `make check-scan` |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: function groups and early checks only | runs/iqse_partition_signoff.txt |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.29%; top: see runs/top_closure.rst | sign-off at both levels |
+| scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | `make check-scan` |
+| mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100% | `signoff`, mutants |
+| coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | `signoff`, coverage, in CI |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF FAIL | runs/ |
 
 The placed cell count is about twice the estimate. Each partition holds 64
 multipliers that the arithmetic needs, and synthesis gives 54,206 cells per
 partition with `GRAD_ENGINES` at 1, the setting nearest the estimate (two
-engines add about 3,000 cells per partition). The SRAMs have typical timing
-views only, so every figure that rests on them is an estimate.
+engines add about 3,000 cells per partition).
 
 ## Layout of the repository
 
@@ -53,34 +65,50 @@ views only, so every figure that rests on them is an estimate.
 | `doc/` | specification, interface (ports, registers, packets), integration notes, design review |
 | `rtl/` | Verilog: `partition/`, `top/`, `common/` (SRAM and clock-gate wrappers), `models/` (simulation models of both SRAMs and the clock gate) |
 | `model/` | bit-accurate reference model and the skewed-transmitter stimulus |
-| `tests/cases/` | bench cases, generated by `tests/cases/gen_cases.py` |
+| `tests/cases/` | bench cases, generated by `tests/cases/gen_cases.py` and `gen_partition_cases.py` |
 | `tb/` | self-checking testbenches of the top and of the partition |
 | `constraints/` | SDC by level and mode (ps, fF) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | own checks: Vt and floorplan targets |
-| `signoff/` | sign-off configurations and the specification's locked limits |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their make files |
+| `scripts/` | own checks: Vt, floorplan targets, scan shift, four-state simulation, flat timing, feed points |
+| `signoff/` | sign-off configurations, the specification's locked limits and the open items |
 | `runs/` | run table, run records and layout pictures |
 
 ## Building and testing
 
 The project needs the installed tools of this machine: Yosys with
-`read_slang`, OpenROAD, KLayout, Verilator, Python 3 with NumPy and pytest,
-the ASAP7 platform under `$FLOW_HOME`, and the sign-off command `signoff`,
-which is the project's sign-off and is not part of this repository.
+`read_slang`, OpenROAD and OpenSTA (`sta`), KLayout, Verilator, Icarus
+Verilog, Python 3 with NumPy and pytest, the ASAP7 platform under
+`$FLOW_HOME`, and the sign-off command `signoff`, which is the project's
+sign-off and is not part of this repository. Only SIGNOFF PASS counts as
+signed off.
 
 The test command is
 
     make ci
 
 It runs the model's self-tests, `signoff run --only
-lock,design,bench,coverage,mutants` on the top and `--only
-lock,design,bench,mutants` on the partition (whose mutants also run against
-a partition-level bench driven from the model's partition traces), the
-partition flow through detailed placement with its constraint, macro and
-supply checks after global placement, `signoff run --early` on both levels
-(the top's with views written from the globally placed partition), the
-floorplan and scan targets, and the Vt check. `make flow` builds both levels
-through detailed placement, the partition's views and the pictures, in about
-10 minutes on 8 threads.
+lock,design,bench,coverage,mutants` on both levels (the partition's own
+bench binds there, and the top's bench runs on it as an extra bench), the
+partition flow through global placement with its constraint, macro and
+supply checks, `signoff run --early` on both levels (the top's with views
+written from the globally placed partition), the floorplan and scan targets,
+and the Vt check.
+
+    make signoff
+
+rebuilds every level from the checkout to GDS (the partition, its views one
+corner a session, then the top), runs `signoff run` on both levels and the
+project's own checks, and fails if any of them fails:
+
+| check | target | what it does |
+|---|---|---|
+| flat timing | `make check-flat` | sta on both levels' final netlists and parasitics, both modes, SS and FF, setup, hold and the 20 ps between the levels at FF |
+| scan shift | `make check-scan` | shifts a pattern through every chain of the routed netlists in Icarus |
+| four-state | `make check-four-state` | no control output unknown after reset, in Icarus |
+| Vt | `make check-vt` | no SLVT cell in any netlist or database |
+| floorplan | `make check-floorplan` | utilization at start, keep-outs, pin sides and order, macro orientation, chains, layers |
+
+A full `make signoff` takes several hours and has not been run end to end
+from a clean checkout. Its stages were run one by one (runs/README.rst).
 
 `build/` holds every output and is not committed.
