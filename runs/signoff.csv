@@ -1,9 +1,6 @@
 name,figure,value
 iqse_partition,bench_cycles,12000
-iqse_partition,bench_loop_latency_cycles,16
-iqse_partition,bench_skew_x_milli,137
-iqse_partition,bench_skew_y_milli,-93
-iqse_partition,bench_symbols_per_cycle,16
+iqse_partition,bench_symbols_per_cycle,4
 iqse_partition,cell_area_um2,6723.39
 iqse_partition,core_area_um2,13011.7
 iqse_partition,die_area_um2,13511.1
@@ -11,7 +8,7 @@ iqse_partition,excepted_endpoints,0
 iqse_partition,exceptions,1
 iqse_partition,hold_slack_ns,0.010146
 iqse_partition,period_ns,1.1428
-iqse_partition,power_mw,28.7554
+iqse_partition,power_mw,28.7657
 iqse_partition,setup_slack_ns,0.034685
 iqse_partition,synth_cells,54204
 iqse_partition,timed_endpoints,17990
