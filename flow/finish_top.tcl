@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/clocked.tcl
 source flow/clocked_top.tcl
-open_clocked_stage 10_detail_route
+open_clocked_stage 11_eco
 
 # fill
 # Plain fillers only: decap cells put in after routing can break spacing to

@@ -5,10 +5,11 @@ ROUTE_TOP_COMMON := $(FLOW_COMMON) flow/clocked.tcl flow/clocked_top.tcl $(TOP_S
 TOP_LEFS := $(PARTITION_LEFS) $(KIT)/lef/fakeram_256x64.lef $(P)/final/iqse_partition.lef
 TOP_GDS_INPUTS := $(PARTITION_GDS_INPUTS) $(P)/6_final.gds
 
-.PHONY: cts-top route-top finish-top
+.PHONY: cts-top route-top eco-top finish-top
 
 cts-top: $(T)/8_cts.odb
 route-top: $(T)/10_detail_route.odb
+eco-top: $(T)/11_eco.odb
 finish-top: $(T)/6_final.gds
 
 $(T)/8_cts.odb: $(T)/7_detail_place.odb flow/cts_top.tcl flow/balance_top.tcl $(ROUTE_TOP_COMMON)
@@ -23,7 +24,12 @@ $(T)/10_detail_route.odb: $(T)/9_global_route.odb flow/detail_route_top.tcl $(RO
 	$(call run,LEVEL=top $(OPENROAD) flow/detail_route_top.tcl,$(T)/10_detail_route.log)
 	@cat $(T)/10_detail_route.rpt
 
-$(T)/6_final.odb: $(T)/10_detail_route.odb flow/finish_top.tcl $(ROUTE_TOP_COMMON)
+# Hold repair on the extracted routes, as an ECO
+$(T)/11_eco.odb: $(T)/10_detail_route.odb flow/eco_top.tcl $(ROUTE_TOP_COMMON)
+	$(call run,LEVEL=top $(OPENROAD) flow/eco_top.tcl,$(T)/11_eco.log)
+	@cat $(T)/11_eco.rpt $(T)/11_eco.clocks.rpt
+
+$(T)/6_final.odb: $(T)/11_eco.odb flow/finish_top.tcl $(ROUTE_TOP_COMMON)
 	$(call run,LEVEL=top $(OPENROAD) flow/finish_top.tcl,$(T)/6_final.log)
 	@cat $(T)/6_final.rpt
 

@@ -120,6 +120,16 @@ views are estimates.
      - +3.7 (+0.1 at SS)
      - 0
      - 0 router, deck not run
+   * - route-top-5
+     - iqse
+     - GDS and full sign-off (SIGNOFF FAIL on slew only), new grid, capture registers in the centre
+     - 17,924
+     - 2,220 (sign-off)
+     - +18.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 router, 0 deck
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst and top_closure.rst. Cell counts

@@ -99,3 +99,85 @@ own cells see at most 1.07% on VDD and 0.86% on VSS with the fingers. The
 vias from M5 to M8 near that node carry up to 0.47 mA per cut, which points
 at the partition's current entering the top's grid near its centre rather
 than over its whole area. This was not checked further.
+
+route-top-4 and route-top-5
+---------------------------
+
+route-top-4 took both changes to GDS. Setup, hold and clocks passed in
+signoff's timing checks (``--only`` the timing group), but the port registers'
+skew did not:
+
+::
+
+    fail port_skew/func/SS/clk: 0.091128 ns (at most 0.05714), u_loop_y.captured[34]$_SDFF_PP0_/CLK at 0.6665, mean 0.5753; 34 of 996 port registers over
+
+The placer had put the registers that capture the partitions' phase errors in
+the north band over ``u_part1``, and the tree reached them over a long leaf
+net. Flat timing passed setup and hold in both modes, with ``u_part0``'s
+``clk_adapt`` registers 46.6 ps after the top's at FF.
+
+route-top-5 moves the 80 capture registers into the centre column after
+global placement, weights the balance's error at SS by one half (the 20 ps
+between the levels protects hold at FF, where the flat check now judges it)
+and carries the new grid. Global routing needed all 30 extra iterations and
+ended with no overflow.
+
+.. list-table:: route-top-5, extracted
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - setup SS
+     - hold SS
+     - hold FF
+   * - tree
+     - 16,716
+     - +7.9
+     - +15.4
+     - +14.9
+   * - global route
+     - 17,924
+     - +1.2
+     - +15.2
+     - +14.3
+   * - detailed route (flow)
+     - 17,924
+     - +9.9
+     - -4.2
+     - +8.8
+   * - sign-off
+     -
+     - +18.8
+     - +37.2
+     - +8.8
+
+Its full sign-off run (runs/iqse_signoff_route-top-5.txt) passed 28 checks,
+DRC, LVS, IR drop (VDD 1.70%, VSS 2.26%) and the port skew among them, and
+failed only on slew:
+
+::
+
+    fail slew/func/SS: 5 pins over; worst _15585_/B 0.5 ns (at most 0.32), _15511_/C 0.5 ns (at most 0.32)
+
+Those pins are the sum logic that the placer left beside ``u_part1``, now 66
+um from the capture registers that drive it. The ECO stage (flow/eco_top.tcl)
+repairs slew and the few hold paths on the extracted routes. Its first run
+stopped in detailed routing on a pin that a new hold buffer had left without
+access (DRT-1231), so it now routes again every net of the cells beside the
+changed ones.
+
+Flat timing on route-top-5 (``make check-flat``) met setup in both modes and
+corners and the 20 ps between the levels at FF (-9.0 to +6.4 ps), and failed
+hold at FF by 4.8 ps inside ``u_part3`` and ``u_part0``:
+
+::
+
+    flat func FF hold WNS -4.8 ps TNS -100.7 ps
+    u_part3/u_adapt.u_taps.ordered_x[58]$_SDFFE_PP1P_ to u_part3/taps_x[58]$_SDFFE_PP1P_ -4.8
+
+These paths go from ``clk_adapt`` to ``clk`` and hold by +10.1 ps in the
+partition alone. A likely cause, not confirmed, is the 5% derate on the
+top's separate ``clk`` and ``clk_adapt`` branches, each about 400 ps of
+delay chains after the root, beyond the partition's 20 ps allowance.
+Sharing more of the two branches, or more hold margin on these paths in the
+partition, is the next step.
