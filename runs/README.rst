@@ -130,6 +130,16 @@ views are estimates.
      - +8.8 (sign-off)
      - 0
      - 0 router, 0 deck
+   * - route-top-6
+     - iqse
+     - route-top-5 and the ECO stage (2 slew and 6 hold buffers), GDS and full sign-off (SIGNOFF PASS)
+     - 17,932
+     - 2,220 (sign-off)
+     - +18.7 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst and top_closure.rst. Cell counts

@@ -4,18 +4,18 @@ iqse,bench_loop_latency_cycles,16
 iqse,bench_skew_x_milli,137
 iqse,bench_skew_y_milli,-93
 iqse,bench_symbols_per_cycle,16
-iqse,cell_area_um2,2219.57
+iqse,cell_area_um2,2220.15
 iqse,core_area_um2,65986.5
 iqse,die_area_um2,67529.4
 iqse,excepted_endpoints,0
 iqse,exceptions,1
-iqse,hold_slack_ns,0.008783
+iqse,hold_slack_ns,0.008731
 iqse,period_ns,1.1428
-iqse,power_mw,128.447
-iqse,setup_slack_ns,0.018806
+iqse,power_mw,128.444
+iqse,setup_slack_ns,0.018739
 iqse,synth_cells,13430
 iqse,timed_endpoints,10501
-iqse,wire_length_um,206674
+iqse,wire_length_um,206587
 iqse_partition,bench_cycles,12000
 iqse_partition,bench_symbols_per_cycle,4
 iqse_partition,cell_area_um2,6723.39

@@ -40,6 +40,24 @@ every new net ``<buffer>_net``, and the global-route rebalance stays.
    * - global route estimate
      - 414.1
 
+Flat timing
+-----------
+
+The flat timing script (scripts/flat_timing.tcl) was first run on the
+routed top of route-top-1, whose partitions were clocked early, and failed
+as it should:
+
+::
+
+    flat func FF hold WNS -49.8 ps TNS -1571.1 ps
+    flat func FF registers clk u_part0          mean  227.3 ps,  -72.6 ps from the top's clk registers (over 20 ps)
+    flat func FF: FAIL
+
+In shift mode OpenSTA passes no rising edge through a clock gate whose SE is
+held at 1, so ``clk_adapt`` started at the divider's output with no source
+latency and read 50 ps early. The script leaves ``scan_en`` free in shift,
+which times the shift and functional paths together at 10 ns.
+
 Runs
 ----
 
@@ -181,3 +199,18 @@ top's separate ``clk`` and ``clk_adapt`` branches, each about 400 ps of
 delay chains after the root, beyond the partition's 20 ps allowance.
 Sharing more of the two branches, or more hold margin on these paths in the
 partition, is the next step.
+
+route-top-6
+-----------
+
+route-top-6 is route-top-5 with the ECO stage. The stage inserted 2 buffers
+for slew and 6 for hold, and routed 369 nets again (the changed cells' and
+their neighbours'), in five detailed-route iterations to 0 violations. In
+the flow's own reports setup is +9.7 ps at SS and hold +5.3 ps at SS and +8.7
+ps at FF. Flat timing is unchanged from route-top-5
+(runs/flat_timing_route-top-6.txt): hold -4.8 ps at FF inside two
+partitions, and the levels within -9.1 to +6.4 ps at FF. Its full sign-off
+run (runs/iqse_signoff.txt) gave SIGNOFF PASS: setup +18.7 ps at SS, hold
++8.7 ps at FF, IR drop 1.70% on VDD and 2.26% on VSS, 0 DRC markers, with
+all 29 checks passed. The design is still not signed off, because the flat
+timing check fails.

@@ -14,12 +14,12 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 ![iqse routed](runs/iqse_routed.png)
 
 The block is **not signed off**. `iqse_partition` passes its own sign-off
-(SIGNOFF PASS, runs/iqse_partition_signoff.txt). The top `iqse` is routed,
-extracted and meets setup and hold in every mode and corner, flat as well,
-but its full sign-off run fails on the power grid's drop, DRC in the grid's
-via stacks, the port registers' clock skew and the 20 ps between the levels
-(runs/top_closure.rst). Every miss stands in `signoff/pending` with its
-figure.
+(SIGNOFF PASS, runs/iqse_partition_signoff.txt). The top `iqse`
+(route-top-6) is routed with 0 DRC markers and its sign-off run is in
+runs/iqse_signoff.txt: SIGNOFF PASS. The project's own flat timing across
+both levels still fails hold by 4.8 ps at FF inside two partitions
+(runs/flat_timing_route-top-6.txt), so the design is not signed off. Every
+miss stands in `signoff/pending` with its figure.
 
 **RTL freeze**: the RTL is frozen at commit 3659ed8, its last change. From
 then on an RTL change needs a reason from a report, a review or a failing
@@ -35,10 +35,10 @@ rest on the SRAMs' typical-only views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF); top: setup +19.5 ps (SS), hold +0.1 ps (SS) and +3.7 ps (FF) | partition sign-off; route-top-4 |
-| flat timing, both levels | met in both modes at SS and FF | setup +9.9 ps (SS), hold +2.8 ps (FF), both modes | route-top-4, `make check-flat` |
-| skew between the levels | partition registers within 20 ps of the top's at FF | -5.3 to +19.8 ps on `clk`, +5.1 to +46.6 ps on `clk_adapt` (u_part0 over) | route-top-4, `make check-flat` |
-| placed cells | about 117,000 | 4 x 56,298 + 18,759 = 243,951 after routing (taps and fill not counted) | route-2, route-top-4 |
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF); top: setup +18.7 ps (SS), hold +38.9 ps (SS) and +8.7 ps (FF) | partition sign-off; route-top-6 sign-off |
+| flat timing, both levels | met in both modes at SS and FF | setup +18.7 ps (SS); hold +11.1 ps (SS), -4.8 ps (FF) inside u_part3 and u_part0 | route-top-6, `make check-flat` |
+| skew between the levels | partition registers within 20 ps of the top's at FF | -9.1 to +6.4 ps on both clocks | route-top-6, `make check-flat` |
+| placed cells | about 117,000 | 4 x 56,298 + 17,932 = 243,124 after routing (taps and fill not counted) | route-2, route-top-6 |
 | SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | placement |
 | SLVT instances | 0 | 0 in every netlist and database | `make check-vt` |
 | symbols per cycle | 16 | 16 | `signoff`, bench, workload |
@@ -47,11 +47,11 @@ rest on the SRAMs' typical-only views are estimates.
 | outline | strip about 5:1 | 576.288 x 117.180 um (4.92:1) | placement |
 | partition utilization | 53% at start | 53.4% at start, 56.3% routed | partition sign-off |
 | channels between partitions | at most 10 um | 5.2 um | floorplan |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.29%; top: see runs/top_closure.rst | sign-off at both levels |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.29%; top 1.70% VDD and 2.26% VSS, fed at 16 um bumps on a 40 um grid per rail | sign-off at both levels |
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100% | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF FAIL | runs/ |
+| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF PASS; flat timing of both levels fails (see above) | runs/iqse_partition_signoff.txt, runs/iqse_signoff.txt |
 
 The placed cell count is about twice the estimate. Each partition holds 64
 multipliers that the arithmetic needs, and synthesis gives 54,206 cells per
