@@ -54,3 +54,8 @@ macro_mw.fakeram_256x64 = 1.5
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 16
+
+# Outline fixed at RTL freeze: 576.288 x 117.180 um
+[[goal]]
+figure = "die_area_um2"
+max = 67530

@@ -70,11 +70,6 @@ name = "fec_*"
 modes = ["shift"]
 output_ns = [0.0, 0.52]
 
-# Outline fixed at RTL freeze: 576.288 x 117.180 um
-[[goal]]
-figure = "die_area_um2"
-max = 67530
-
 # Feed points of the chip's grid on the M9 straps, written by
 # scripts/feed_points.tcl from the top's floorplan
 [power]

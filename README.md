@@ -26,7 +26,7 @@ then on an RTL change needs a reason from a report, a review or a failing
 test. **Outline**: from the frozen RTL's synthesis, each partition is 127.0 x
 106.4 um at 53.4% starting utilization, and the die is 576.288 x 117.180 um
 (4.92:1), `die_area_um2` 67,529, with 5.2 um channels. The die area is a goal
-of the top's sign-off (signoff/iqse.toml).
+of the top's locked limits (signoff/iqse.limits.toml).
 
 ## Targets
 
