@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had no part in
-it, and later by a second reading of the plan against the requirements. Each
+it, and later by a second reading of the plan against the requirements. The
+change of the adaptation clock to one gate per partition (rows G1 to G4) was
+reviewed in the same way, from the requirements and the changed
+specification only. Each
 row below is a fault that was shown with a concrete case, with the fix that
 the specification now carries and the test or run that covers it. The
 column "status" says whether that test or run has been made.
@@ -125,3 +128,41 @@ column "status" says whether that test or run has been made.
        filtered with identity taps.
      - The restart run, which compares the taps after two restarts with the
        model.
+   * - G1
+     - medium
+     - The enable of a far partition's gate, launched from a toggle register
+       at the root, must be held about 285 ps at FF, because the gate's clock
+       arrives about 250 ps after the root. A short route passes the new
+       toggle value into the same edge, and the partition's ``clk_adapt``
+       then rises one ``clk`` cycle off the top's.
+     - The toggle register is a register of the top's balanced tree, so its
+       clock arrives with the top's registers, about 100 ps after the
+       partition gates' clock at FF. The enable is an ordinary timed path of
+       ``clk`` to each gate's clock-gating check, and the hold repair covers
+       what remains. The specification states the enable's timing under
+       Clocks.
+     - The sign-off setup and hold at SS and FF, which time the enable at
+       every gate (route-top-7).
+   * - G2
+     - low
+     - The floorplan had no place for the four partition gates, whose only
+       room beside the partitions' clock pins is the north band.
+     - The north band holds the partition gates and the clock branches, at
+       the x of each partition's clock pins.
+     - The floorplan check of the placed top, and the layout picture.
+   * - G3
+     - low
+     - The clocking section cited a run record by file name.
+     - The section gives the figures in its own text.
+     - None needed.
+   * - G4
+     - low
+     - With the gate only on ``clk_adapt``, a partition's ``clk_adapt``
+       lags its ``clk`` by the gate's delay. The change gains only if that
+       offset and the derate on it stay within the 20 ps allowance.
+     - The tree is balanced with one delay count for both clocks of a
+       partition, ahead of their shared branch, so the offset left is the
+       gate's delay against the difference of the partition's own
+       insertion delays of the two clocks.
+     - The flat timing script's register offsets by clock and partition at
+       SS and FF (route-top-7).

@@ -69,7 +69,11 @@ dict for {clock pins} $latencies {
     }
 }
 set means {}
-dict for {key values} $sums { dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
+set spans {}
+dict for {key values} $sums {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set spans $key [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 if {![dict exists $means "clk top"]} { fail 2 "no register of the top on clk" }
 set reference [dict get $means "clk top"]
 
@@ -85,8 +89,19 @@ foreach key [lsort [dict keys $means]] {
     set verdict [expr {abs($offset) <= $skew_budget ? "within" : "over"}]
     if {$corner ne "FF"} { set verdict "reported, $verdict" }
     if {$verdict eq "over"} { set failed 1 }
-    puts $out [format "flat %s %s registers %-20s mean %6.1f ps, %+6.1f ps from the top's clk registers (%s %.0f ps)" \
-        $mode $corner $key [dict get $means $key] $offset $verdict $skew_budget]
+    lassign [dict get $spans $key] earliest latest
+    puts $out [format "flat %s %s registers %-20s mean %6.1f ps, %+6.1f ps from the top's clk registers (%s %.0f ps), %6.1f to %6.1f ps" \
+        $mode $corner $key [dict get $means $key] $offset $verdict $skew_budget $earliest $latest]
+}
+# Insertion delay and skew of every register of the design, by clock
+foreach clock {clk clk_adapt} {
+    set values {}
+    dict for {key list} $sums { if {[lindex $key 0] eq $clock} { lappend values {*}$list } }
+    if {![llength $values]} continue
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    puts $out [format "flat %s %s insertion %-9s %6.1f to %6.1f ps, skew %5.1f ps over %d registers" \
+        $mode $corner $clock $earliest $latest [expr {$latest - $earliest}] [llength $values]]
 }
 foreach clock {clk clk_adapt} {
     foreach group [concat top $copies] {
