@@ -11,12 +11,31 @@ T := $(FLOW)/top
 
 PARTITION_RTL := $(wildcard rtl/common/*.v rtl/partition/*.v)
 TOP_RTL := $(wildcard rtl/common/*.v rtl/top/*.v) rtl/partition/iqse_partition.v
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(KIT)/.done
-PARTITION_SDC := $(wildcard constraints/iqse_partition.*.sdc)
-TOP_SDC := $(wildcard constraints/iqse.*.sdc)
+# The port budgets of both levels source the sign-off's own SDC procedures.
+PARTITION_SDC := $(wildcard constraints/iqse_partition.*.sdc) /opt/signoff/sdc.tcl
+TOP_SDC := $(wildcard constraints/iqse.*.sdc) /opt/signoff/sdc.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
 # Run a flow step with its log beside its outputs, and show the tail on failure.
 run = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# source stamps
+# Every checkout gives the sources new dates, so a stage takes its sources
+# through a stamp that is rewritten only when their names or contents change.
+# Arguments: stamp name, sources. Outputs of other stages stay date prerequisites.
+STAMPS := build/stamps
+stamp = $(eval STAMP_SOURCES_$(1) := $(sort $(2)))$(STAMPS)/$(1).sha
+write_stamp = mkdir -p $(STAMPS) && set -o pipefail && sum=$$(sha256sum $(STAMP_SOURCES_$*) | sha256sum | cut -d' ' -f1) \
+	&& { test "$$sum" = "$$(cat $@ 2>/dev/null)" || echo "$$sum" > $@; }
+
+# The hash is taken while make expands the recipe, which leaves an empty
+# line. The + has make read the stamp's date again under -n and -t as well,
+# so a dry run compares the stages against the real stamps and prints
+# nothing for them.
+.PHONY: FORCE
+.NOTINTERMEDIATE: $(STAMPS)/%.sha
+$(STAMPS)/%.sha: FORCE
+	+$(if $(STAMP_SOURCES_$*),,$(error no sources for stamp $*))$(shell $(write_stamp))$(if $(filter 0,$(.SHELLSTATUS)),,$(error stamp $* not written))
 
 .PHONY: flow kit synth-partition floorplan-partition place-partition ci-partition views-partition \
 	synth-top floorplan-top place-top ci-top check-vt check-floorplan check-floorplan-partition \
@@ -28,7 +47,7 @@ flow: place-partition ci-partition place-top ci-top check-floorplan check-vt ima
 
 # kit
 kit: $(KIT)/.done
-$(KIT)/.done: flow/kit.sh
+$(KIT)/.done: $(call stamp,kit,flow/kit.sh)
 	sh flow/kit.sh $(KIT) > build/kit.log
 
 # partition
@@ -37,32 +56,39 @@ floorplan-partition: $(P)/3_scan_swap.odb
 place-partition: $(P)/7_detail_place.odb
 views-partition: $(P)/views/iqse_partition.lef
 
-$(P)/1_synth.v: flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(PARTITION_RTL)
+$(P)/1_synth.v: $(KIT)/.done $(call stamp,partition_1_synth,flow/synth.tcl flow/abc.script flow/settings.tcl $(PARTITION_RTL))
 	@mkdir -p $(P)
 	$(call run,LEVEL=partition $(YOSYS) -c flow/synth.tcl,$(P)/1_synth.log)
 	@grep -A3 "Chip area" $(P)/1_synth.stat.rpt | head -2
 
-$(P)/2_floorplan.odb: $(P)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(PARTITION_SDC) $(FLOW_COMMON)
+$(P)/2_floorplan.odb: $(P)/1_synth.v $(KIT)/.done \
+		$(call stamp,partition_2_floorplan,flow/floorplan.tcl flow/pins.tcl $(PARTITION_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/floorplan.tcl,$(P)/2_floorplan.log)
 
-$(P)/3_scan_swap.odb: $(P)/2_floorplan.odb flow/scan_swap.tcl
+$(P)/3_scan_swap.odb: $(P)/2_floorplan.odb $(KIT)/.done \
+		$(call stamp,partition_3_scan_swap,flow/scan_swap.tcl $(PARTITION_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/scan_swap.tcl,$(P)/3_scan_swap.log)
 
-$(P)/4_global_place.odb: $(P)/3_scan_swap.odb flow/global_place.tcl
+$(P)/4_global_place.odb: $(P)/3_scan_swap.odb $(KIT)/.done \
+		$(call stamp,partition_4_global_place,flow/global_place.tcl $(PARTITION_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/global_place.tcl,$(P)/4_global_place.log)
 
-$(P)/5_scan_stitch.odb: $(P)/4_global_place.odb flow/scan_stitch.tcl
+$(P)/5_scan_stitch.odb: $(P)/4_global_place.odb $(KIT)/.done \
+		$(call stamp,partition_5_scan_stitch,flow/scan_stitch.tcl $(PARTITION_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/scan_stitch.tcl,$(P)/5_scan_stitch.log)
 
-$(P)/6_repair.odb: $(P)/5_scan_stitch.odb flow/repair.tcl
+$(P)/6_repair.odb: $(P)/5_scan_stitch.odb $(KIT)/.done \
+		$(call stamp,partition_6_repair,flow/repair.tcl $(PARTITION_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/repair.tcl,$(P)/6_repair.log)
 
-$(P)/7_detail_place.odb: $(P)/6_repair.odb flow/detail_place.tcl
+$(P)/7_detail_place.odb: $(P)/6_repair.odb $(KIT)/.done \
+		$(call stamp,partition_7_detail_place,flow/detail_place.tcl $(PARTITION_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/detail_place.tcl,$(P)/7_detail_place.log)
 	@cat $(P)/7_detail_place.rpt
 
 # One session a corner, so that each view has its own corner's delays.
-$(P)/views/iqse_partition.lef: $(P)/7_detail_place.odb flow/views.tcl
+$(P)/views/iqse_partition.lef: $(P)/7_detail_place.odb $(KIT)/.done \
+		$(call stamp,partition_views,flow/views.tcl $(PARTITION_SDC) $(FLOW_COMMON))
 	@mkdir -p $(P)/views
 	$(call run,LEVEL=partition CORNER=SS $(OPENROAD) flow/views.tcl,$(P)/views/SS.log)
 	$(call run,LEVEL=partition CORNER=FF $(OPENROAD) flow/views.tcl,$(P)/views/FF.log)
@@ -78,28 +104,34 @@ synth-top: $(T)/1_synth.v
 floorplan-top: $(T)/3_scan_swap.odb
 place-top: $(T)/7_detail_place.odb
 
-$(T)/1_synth.v: flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(TOP_RTL)
+$(T)/1_synth.v: $(KIT)/.done $(call stamp,top_1_synth,flow/synth.tcl flow/abc.script flow/settings.tcl $(TOP_RTL))
 	@mkdir -p $(T)
 	$(call run,LEVEL=top $(YOSYS) -c flow/synth.tcl,$(T)/1_synth.log)
 	@grep -A3 "Chip area" $(T)/1_synth.stat.rpt | head -2
 
-$(T)/2_floorplan.odb: $(T)/1_synth.v $(P)/final/iqse_partition.lef flow/floorplan.tcl flow/floorplan_top.tcl \
-		flow/pins.tcl flow/pins_top.tcl flow/pdn_top.tcl $(TOP_SDC) $(FLOW_COMMON)
+$(T)/2_floorplan.odb: $(T)/1_synth.v $(P)/final/iqse_partition.lef $(KIT)/.done \
+		$(call stamp,top_2_floorplan,flow/floorplan.tcl flow/floorplan_top.tcl flow/pins.tcl flow/pins_top.tcl \
+		flow/pdn_top.tcl $(TOP_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=top $(OPENROAD) flow/floorplan.tcl,$(T)/2_floorplan.log)
 
-$(T)/3_scan_swap.odb: $(T)/2_floorplan.odb flow/scan_swap.tcl
+$(T)/3_scan_swap.odb: $(T)/2_floorplan.odb $(KIT)/.done \
+		$(call stamp,top_3_scan_swap,flow/scan_swap.tcl $(TOP_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=top $(OPENROAD) flow/scan_swap.tcl,$(T)/3_scan_swap.log)
 
-$(T)/4_global_place.odb: $(T)/3_scan_swap.odb flow/global_place.tcl
+$(T)/4_global_place.odb: $(T)/3_scan_swap.odb $(KIT)/.done \
+		$(call stamp,top_4_global_place,flow/global_place.tcl $(TOP_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=top $(OPENROAD) flow/global_place.tcl,$(T)/4_global_place.log)
 
-$(T)/5_scan_stitch.odb: $(T)/4_global_place.odb flow/scan_stitch.tcl
+$(T)/5_scan_stitch.odb: $(T)/4_global_place.odb $(KIT)/.done \
+		$(call stamp,top_5_scan_stitch,flow/scan_stitch.tcl $(TOP_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=top $(OPENROAD) flow/scan_stitch.tcl,$(T)/5_scan_stitch.log)
 
-$(T)/6_repair.odb: $(T)/5_scan_stitch.odb flow/repair.tcl
+$(T)/6_repair.odb: $(T)/5_scan_stitch.odb $(KIT)/.done \
+		$(call stamp,top_6_repair,flow/repair.tcl $(TOP_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=top $(OPENROAD) flow/repair.tcl,$(T)/6_repair.log)
 
-$(T)/7_detail_place.odb: $(T)/6_repair.odb flow/detail_place.tcl
+$(T)/7_detail_place.odb: $(T)/6_repair.odb $(KIT)/.done \
+		$(call stamp,top_7_detail_place,flow/detail_place.tcl $(TOP_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=top $(OPENROAD) flow/detail_place.tcl,$(T)/7_detail_place.log)
 	@cat $(T)/7_detail_place.rpt
 
@@ -121,7 +153,7 @@ check-floorplan-top: $(T)/7_detail_place.odb scripts/check_floorplan.tcl
 
 # pictures
 images: $(P)/7_detail_place.png $(T)/7_detail_place.png
-%.png: %.odb flow/image.tcl flow/image.py
+%.png: %.odb $(call stamp,image,flow/image.tcl flow/image.py flow/settings.tcl)
 	LEVEL=$(notdir $(*D)) STAGE=$(notdir $*) BOXES=$*.boxes $(OPENROAD) flow/image.tcl > $*.image.log 2>&1
 	$(KLAYOUT) -r flow/image.py -rd boxes=$*.boxes -rd out=$@
 

@@ -7,38 +7,45 @@ PARTITION_GDS_INPUTS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7
 
 .PHONY: cts-partition route-partition finish-partition final-views-partition
 
+# These come with the kit's copy and keep the platform's dates, so they only
+# wait for it.
+$(PARTITION_LEFS) $(PARTITION_GDS_INPUTS): | $(KIT)/.done ;
+
 cts-partition: $(P)/8_cts.odb
 route-partition: $(P)/10_detail_route.odb
 finish-partition: $(P)/6_final.gds
 final-views-partition: $(P)/final/iqse_partition.lef
 
-$(P)/8_cts.odb: $(P)/7_detail_place.odb flow/cts.tcl $(ROUTE_COMMON)
+$(P)/8_cts.odb: $(P)/7_detail_place.odb $(KIT)/.done $(call stamp,partition_8_cts,flow/cts.tcl $(ROUTE_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/cts.tcl,$(P)/8_cts.log)
 	@cat $(P)/8_cts.rpt $(P)/8_cts.clocks.rpt
 
-$(P)/9_global_route.odb: $(P)/8_cts.odb flow/global_route.tcl $(ROUTE_COMMON)
+$(P)/9_global_route.odb: $(P)/8_cts.odb $(KIT)/.done \
+		$(call stamp,partition_9_global_route,flow/global_route.tcl $(ROUTE_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/global_route.tcl,$(P)/9_global_route.log)
 	@cat $(P)/9_global_route.rpt
 
-$(P)/10_detail_route.odb: $(P)/9_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON)
+$(P)/10_detail_route.odb: $(P)/9_global_route.odb $(KIT)/.done \
+		$(call stamp,partition_10_detail_route,flow/detail_route.tcl $(ROUTE_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/detail_route.tcl,$(P)/10_detail_route.log)
 	@cat $(P)/10_detail_route.rpt
 
 # The database, DEF and netlist come from one session.
-$(P)/6_final.odb: $(P)/10_detail_route.odb flow/finish.tcl $(ROUTE_COMMON)
+$(P)/6_final.odb: $(P)/10_detail_route.odb $(KIT)/.done $(call stamp,partition_6_final,flow/finish.tcl $(ROUTE_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/finish.tcl,$(P)/6_final.log)
 	@cat $(P)/6_final.rpt
 
 # KLayout takes relative LEF paths from the DEF's folder and drops the vias of
 # any LEF it cannot find with only a warning, so the paths go in absolute.
-$(P)/6_final.gds: $(P)/6_final.odb flow/gds.py $(PARTITION_LEFS) $(PARTITION_GDS_INPUTS)
+$(P)/6_final.gds: $(P)/6_final.odb $(PARTITION_LEFS) $(PARTITION_GDS_INPUTS) $(call stamp,partition_6_final_gds,flow/gds.py)
 	$(call run,GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -r flow/gds.py -rd design=iqse_partition \
 		-rd def_file=$(P)/6_final.def -rd out=$@ -rd tech=$(KIT)/KLayout/asap7.lyt \
 		-rd lefs="$(abspath $(PARTITION_LEFS))" -rd gds="$(PARTITION_GDS_INPUTS)",$(P)/6_final_gds.log)
 	@tail -n3 $(P)/6_final_gds.log
 
 # Views of the routed partition, one corner a session
-$(P)/final/iqse_partition.lef: $(P)/6_final.odb flow/final_views.tcl $(ROUTE_COMMON)
+$(P)/final/iqse_partition.lef: $(P)/6_final.odb $(KIT)/.done \
+		$(call stamp,partition_final_views,flow/final_views.tcl $(ROUTE_COMMON))
 	@mkdir -p $(P)/final
 	$(call run,LEVEL=partition CORNER=SS $(OPENROAD) flow/final_views.tcl,$(P)/final/SS.log)
 	$(call run,LEVEL=partition CORNER=FF $(OPENROAD) flow/final_views.tcl,$(P)/final/FF.log)

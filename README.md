@@ -111,4 +111,16 @@ project's own checks, and fails if any of them fails:
 A full `make signoff` takes several hours and has not been run end to end
 from a clean checkout. Its stages were run one by one (runs/README.rst).
 
-`build/` holds every output and is not committed.
+`build/` holds every output and is not committed. A stage reruns when the
+output of the stage before it is newer than its own, or when the contents of
+its RTL, scripts or constraints change. The sources' dates are not used,
+because every checkout renews them. Each stage is compared instead against
+its stamp in `build/stamps/`, a SHA-256 of its sources' names and contents,
+which is rewritten only when that hash changes. The recipes in the make
+files, the installed tools and the platform under `$FLOW_HOME` are not
+hashed, so after a change to one of them the outputs concerned must be
+removed by hand.
+
+Outputs restored without their stamps rerun once. If they are known to
+match the checkout, they can be kept by writing the stamps with `make -n`
+and then setting the stamps' dates back with `touch -d @0 build/stamps/*.sha`.
