@@ -151,6 +151,12 @@ check-floorplan-top: $(T)/7_detail_place.odb scripts/check_floorplan.tcl
 	$(call run,LEVEL=top $(OPENROAD) scripts/check_floorplan.tcl,$(T)/check_floorplan.log)
 	@tail -n1 $(T)/check_floorplan.log
 
+# Cells and area by unit, from a synthesis that keeps the hierarchy
+.PHONY: unit-sizes
+unit-sizes: $(KIT)/.done
+	LEVEL=partition $(YOSYS) -c scripts/unit_sizes.tcl
+	LEVEL=top $(YOSYS) -c scripts/unit_sizes.tcl
+
 # pictures
 images: $(P)/7_detail_place.png $(T)/7_detail_place.png
 %.png: %.odb $(call stamp,image,flow/image.tcl flow/image.py flow/settings.tcl)

@@ -6,8 +6,9 @@ of a 200G DP-16QAM coherent DSP at 28 GBd. It sits between carrier recovery
 to the north and the FEC decoder to the south. The chip has four copies of
 the block, and each copy takes eight of the 32 symbols that a polarization
 carries per cycle and adapts on them alone. The block runs at 875 MHz on
-ASAP7 with LVT and RVT cells (no SLVT) and holds about 117,000 placed cells
-and 10 SRAMs.
+ASAP7 with LVT and RVT cells (no SLVT) and 10 SRAMs. The statement of work
+estimates about 117,000 placed cells. The frozen RTL synthesizes to about
+230,000, and the planned size under Floorplan gives the breakdown.
 
 The block ``iqse`` holds four identical hardened partitions
 ``iqse_partition`` (``u_part0`` to ``u_part3`` from west to east) and a top
@@ -583,6 +584,67 @@ die area is a goal of the top's sign-off.
    * - die
      - 576.288 x 117.180 um (4.92:1), 67,529 um2
      -
+
+Planned size
+~~~~~~~~~~~~
+
+The block's planned size is the frozen RTL's synthesis, 4 x 54,204 +
+13,434 = 230,250 cells before placement, and about 243,000 after routing
+with hold buffers and the clock trees. The estimate of about 27,000 cells
+per partition and 9,000 in the top counted the arithmetic alone. The run
+record of the unit sizes breaks both levels down by unit, from a synthesis
+with the flow's settings that keeps the hierarchy, and sets each unit beside
+the plain cell count of its multipliers, adders and registers. The larger
+units of one partition are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - cells (flat netlist)
+     - arithmetic of one copy
+     - plain count
+   * - rotator
+     - 8
+     - 15,855
+     - 4 multipliers 6x9, 2 adders 16 bit, 74 register bits
+     - 8,380
+   * - filter
+     - 4
+     - 24,339
+     - 8 multipliers 10x7, 6 adders 18 and 19 bit, 224 register bits
+     - 11,240
+   * - gradient engine
+     - 1
+     - 4,660
+     - 8 multipliers 6x7, 4 squares, 130 register bits
+     - 2,210
+   * - gradient accumulators
+     - 2
+     - 3,458
+     - 10 accumulators 19 bit
+     - 2,160
+   * - other units
+     -
+     - 5,892
+     - window, slicers, phase detector, sender, shadow taps, outputs
+     - 3,610
+   * - partition
+     -
+     - 54,204
+     -
+     - 27,600
+
+Three causes account for the difference. The synthesis script maps each
+cone for its own fastest delay, because its ABC map step is not given the
+clock period; with the period in the map step the partition synthesizes to
+about 43,500 cells before placement, a figure not yet placed or routed. The
+rotators and filters keep exact full-width sums, and the loop's pipeline
+registers are fixed by the 16-cycle latency. Twelve of the block's 32
+rotators recompute symbols that a neighbouring partition also rotates,
+which only a new interface between partitions could remove. The gradient engine
+is about 8% of a partition, so the engine count is not the main lever.
 
 A partition is sized from its synthesized cell area with scan (6,340 um2)
 and its two regfiles (562 um2) at 53%. Its regfiles stand flush with its

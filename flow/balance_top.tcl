@@ -110,8 +110,9 @@ proc balance {means delay_ss delay_ff} {
     set target_ff [dict get $means $target FF]
     puts [format "balance: target %s, SS %.1f ps FF %.1f ps" $target $target_ss $target_ff]
     # A partition's two groups take one count between them, ahead of their
-    # shared branch. Delay after the split would part the two clocks of the
-    # partition, whose paths between them have only the 20 ps allowance.
+    # shared branch, and then up to three stages on one side after the split
+    # to bring the partition's two clocks together. The paths between them
+    # have only the 20 ps allowance, and their hold binds at FF.
     global branches
     set sets {}
     dict for {group times} $means {
@@ -136,8 +137,26 @@ proc balance {means delay_ss delay_ff} {
                 set best_error $error
             }
         }
-        if {$best} {
-            foreach group $groups { dict set added $group $best }
+        set counts {}
+        foreach group $groups { dict set counts $group $best }
+        if {[llength $groups] == 2} {
+            lassign $groups first second
+            set difference_ss [expr {[dict get $means $first SS] - [dict get $means $second SS]}]
+            set difference_ff [expr {[dict get $means $first FF] - [dict get $means $second FF]}]
+            set best_own 0
+            set best_error [expr {max(abs($difference_ff), 0.5 * abs($difference_ss))}]
+            for {set own -3} {$own <= 3} {incr own} {
+                set error [expr {max(abs($difference_ff + $own * $delay_ff), 0.5 * abs($difference_ss + $own * $delay_ss))}]
+                if {$error < $best_error} {
+                    set best_own $own
+                    set best_error $error
+                }
+            }
+            if {$best_own > 0} { dict incr counts $first $best_own }
+            if {$best_own < 0} { dict incr counts $second [expr {-$best_own}] }
+        }
+        dict for {group count} $counts {
+            if {$count} { dict set added $group $count }
         }
     }
 

@@ -2,8 +2,8 @@
 yosys -import
 source flow/settings.tcl
 
-# Outputs stay out of build/, so that the flow's own synthesis is never overwritten.
-set out_root [expr {[info exists ::env(UNIT_SIZES_DIR)] ? $::env(UNIT_SIZES_DIR) : "/var/cache/iqse-units"}]
+# Outputs stay apart from the flow's own synthesis.
+set out_root build/units
 set out_dir $out_root/$level
 file mkdir $out_dir
 
@@ -54,6 +54,5 @@ insbuf -buf $buffer_cell A Y
 set macro_args [list -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]]
 tee -o $out_dir/unit_sizes.check.rpt check
 tee -o $out_dir/unit_sizes.stat.rpt stat -top $design {*}$liberty_args {*}$macro_args
-tee -o $out_dir/unit_sizes.stat.json stat -json -top $design {*}$liberty_args {*}$macro_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/unit_sizes.v
