@@ -61,7 +61,7 @@ Partition
 Cells and area are for all copies, from the hierarchical run. The flat column
 is the flow's own netlist (``make synth-partition``), traced by cone. Every
 gate is counted against the unit whose registers it feeds, and split evenly
-where it feeds several. The trace is not a flow script.
+where it feeds several. That trace was a one-off analysis and is not kept in the repository, so the flat column cannot be rebuilt by make.
 
 .. list-table::
    :header-rows: 1
