@@ -209,6 +209,9 @@ ci-floorplan: check-floorplan-partition
 # top clock tree, routing and hand-off
 -include flow/route_top.mk
 
+# hand-off views of both levels
+-include flow/handoff.mk
+
 # sign-off
 # Every level from the checkout to GDS, then signoff on each level and the
 # own checks. Every step runs, and the target fails if any did.

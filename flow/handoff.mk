@@ -1,0 +1,127 @@
+# Hand-off views of both levels, from their final databases
+
+HANDOFF := build/handoff
+HP := $(HANDOFF)/partition
+HT := $(HANDOFF)/top
+HANDOFF_PARTITION := $(addprefix $(HP)/iqse_partition.,gds lef SS.lib FF.lib TT.lib v spef func.sdc shift.sdc)
+HANDOFF_TOP := $(addprefix $(HT)/iqse.,gds lef SS.lib FF.lib TT.lib v spef func.sdc shift.sdc)
+
+.PHONY: handoff check-handoff
+
+handoff: $(HANDOFF)/MANIFEST.txt
+	tclsh scripts/check_handoff.tcl
+
+# The views that are there, without building any
+check-handoff:
+	tclsh scripts/check_handoff.tcl
+
+# partition
+# One session a corner writes that corner's timing model, and the first
+# one also the abstract and the netlist.
+$(addprefix $(HP)/iqse_partition.,lef v SS.lib FF.lib TT.lib) &: $(P)/6_final.odb $(KIT)/.done \
+		$(call stamp,handoff_partition,flow/handoff.tcl $(ROUTE_COMMON))
+	@mkdir -p $(HP)
+	$(call run,LEVEL=partition CORNER=SS $(OPENROAD) flow/handoff.tcl,$(HP)/SS.log)
+	$(call run,LEVEL=partition CORNER=FF $(OPENROAD) flow/handoff.tcl,$(HP)/FF.log)
+	$(call run,LEVEL=partition CORNER=TT $(OPENROAD) flow/handoff.tcl,$(HP)/TT.log)
+
+$(HP)/iqse_partition.%.sdc: $(P)/6_final.odb $(KIT)/.done $(STAMPS)/handoff_partition.sha
+	@mkdir -p $(HP)
+	$(call run,LEVEL=partition MODE=$* $(OPENROAD) flow/handoff.tcl,$(HP)/$*.log)
+
+$(HP)/iqse_partition.gds: $(P)/6_final.gds
+	@mkdir -p $(HP)
+	cp $< $@
+
+$(HP)/iqse_partition.spef: $(P)/6_final.odb
+	@mkdir -p $(HP)
+	cp $(P)/6_final.spef $@
+
+# top
+$(addprefix $(HT)/iqse.,lef v SS.lib FF.lib TT.lib) &: $(T)/6_final.odb $(ROUTE_TOP_VIEWS) \
+		$(call stamp,handoff_top,flow/handoff.tcl $(ROUTE_TOP_COMMON))
+	@mkdir -p $(HT)
+	$(call run,LEVEL=top CORNER=SS $(OPENROAD) flow/handoff.tcl,$(HT)/SS.log)
+	$(call run,LEVEL=top CORNER=FF $(OPENROAD) flow/handoff.tcl,$(HT)/FF.log)
+	$(call run,LEVEL=top CORNER=TT $(OPENROAD) flow/handoff.tcl,$(HT)/TT.log)
+
+$(HT)/iqse.%.sdc: $(T)/6_final.odb $(ROUTE_TOP_VIEWS) $(STAMPS)/handoff_top.sha
+	@mkdir -p $(HT)
+	$(call run,LEVEL=top MODE=$* $(OPENROAD) flow/handoff.tcl,$(HT)/$*.log)
+
+$(HT)/iqse.gds: $(T)/6_final.gds
+	@mkdir -p $(HT)
+	cp $< $@
+
+$(HT)/iqse.spef: $(T)/6_final.odb
+	@mkdir -p $(HT)
+	cp $(T)/6_final.spef $@
+
+# manifest
+define HANDOFF_NOTES
+Notes
+
+Layout. The top's GDS contains its own layout with the partition's GDS
+merged as cell iqse_partition, which is placed four times. The fake SRAMs
+(fakeregfile_128x64 in the partition, fakeram_256x64 in the top) have no
+layout: their cells are empty in both GDS files, and only the kit's LEF
+abstracts describe them.
+
+Abstracts. The partition's LEF has every pin on M5, VDD and VSS on its M5
+straps, and M1 to M5 obstructed over the core. The top's LEF has its signal
+pins on M5 and VDD and VSS on the M9 straps. write_abstract_lef obstructs
+every layer that the top uses, so M8 and M9 are obstructed over the whole
+core, the M9 supply pins included, and the M8 straps are not pins.
+
+Timing models. The SS, FF and TT models are estimates, because the SRAMs
+have a typical Liberty view only, which every corner uses (derated by 10%
+in the SDC). The models list VDD and VSS as plain input pins of zero
+capacitance, not as pg_pin. The partition's models are written without a
+driving cell on the clock ports. The top's SDC drives every input, clk
+included, through a BUFx2, and the top's models are written with it.
+
+Netlists. The top's netlist instantiates module iqse_partition four times,
+and the partition's netlist defines it, so the two are read together for
+the whole hierarchy. Both carry VDD and VSS ports and the supply pins of
+every instance, fillers and tap cells included. Timing tools make black
+boxes of the fillers and tap cells, which have no Liberty, and do not find
+VDD and VSS on the fake SRAMs, whose Liberty has no pg_pin.
+
+Parasitics. ASAP7 has one set of extraction rules, so each level has one
+SPEF, which serves every corner. The top's SPEF holds the top's nets only,
+and each partition copy takes the partition's SPEF (read_spef -path u_part0).
+
+Constraints. The func and shift SDC are written by OpenSTA's write_sdc from
+the flow's constraints on the final database. Port budgets appear as plain
+delays from a reference register clock pin. Times are in ps and
+capacitances in fF, as in the kit's Liberty, which must be loaded because
+the SDC names its cells.
+endef
+export HANDOFF_NOTES
+
+# The writer of each view is recorded by its suffix, and the commit as it
+# was when the views were made.
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_PARTITION) $(HANDOFF_TOP)
+	@set -e; \
+	commit=$$(git rev-parse --short HEAD); \
+	git diff --quiet HEAD -- || commit="$$commit with local changes"; \
+	{ \
+		echo "Haslemere-IQSE hand-off views, commit $$commit"; \
+		echo; \
+		printf "%-36s %11s  %s\n" file bytes "written by"; \
+		for file in $^; do \
+			level=$$(basename $$(dirname $$file)); \
+			case $$file in \
+				*.gds) writer="flow/gds.py ($(FLOW)/$$level/6_final.gds), copied" ;; \
+				*.lef) writer="flow/handoff.tcl, write_abstract_lef" ;; \
+				*.lib) writer="flow/handoff.tcl, write_timing_model at $$(basename $$file .lib | sed 's/.*\.//'), estimate" ;; \
+				*.v) writer="flow/handoff.tcl, write_verilog -include_pwr_gnd" ;; \
+				*.spef) writer="$$(test $$level = top && echo flow/finish_top.tcl || echo flow/finish.tcl) ($(FLOW)/$$level/6_final.spef), copied" ;; \
+				*.sdc) writer="flow/handoff.tcl, write_sdc of $$(basename $$file .sdc | sed 's/.*\.//') mode" ;; \
+			esac; \
+			printf "%-36s %11s  %s\n" $${file#$(HANDOFF)/} $$(stat -c %s $$file) "$$writer"; \
+		done; \
+		echo; \
+		echo "$$HANDOFF_NOTES"; \
+	} > $@
+	@cat $@
