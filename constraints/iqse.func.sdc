@@ -4,11 +4,10 @@
 create_clock -name clk -period 1142.8 [get_ports clk]
 
 # clk_adapt
-# The divider's gates pass every other clk pulse: rise at clk edge 1, fall
-# at edge 2, rise again at edge 5. One gate drives the top's registers and
-# one each partition.
+# The divider's gate passes every other clk pulse: rise at clk edge 1, fall
+# at edge 2, rise again at edge 5.
 create_generated_clock -name clk_adapt -source [get_ports clk] -edges {1 2 5} \
-    [get_pins {u_clock_divider.u_gate.u_cell/GCLK u_clock_divider.u_gate_part*.u_cell/GCLK}]
+    [get_pins u_clock_divider.u_gate.u_cell/GCLK]
 
 # margins
 set_clock_uncertainty -setup 35 [get_clocks {clk clk_adapt}]

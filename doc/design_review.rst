@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 it, and later by a second reading of the plan against the requirements. The
 change of the adaptation clock to one gate per partition (rows G1 to G4) was
 reviewed in the same way, from the requirements and the changed
-specification only. Each
+specification only. That change was tried in route-top-7, whose global
+route detoured one partition branch and stopped the run, so the design keeps
+its single gate for now and rows G1 to G4 apply when the change returns. Each
 row below is a fault that was shown with a concrete case, with the fix that
 the specification now carries and the test or run that covers it. The
 column "status" says whether that test or run has been made.

@@ -580,7 +580,7 @@ die area is a goal of the top's sign-off.
      - phase loops, integrators, window counter, packets, logger, both log SRAMs flush with the column's sides and pins facing inward
    * - north and south bands
      - 4.3 um
-     - port buffers in slot order, repeaters of the ``loop_`` and ``adapt_`` nets, and in the north band the clock branches with each partition's ``clk_adapt`` gate at the x of its clock pins
+     - port buffers in slot order, repeaters of the ``loop_`` and ``adapt_`` nets
    * - die
      - 576.288 x 117.180 um (4.92:1), 67,529 um2
      -
@@ -670,7 +670,7 @@ Clocks
      - 1142.8 ps
      - every data path register, the window writer, the loop, packets and log
    * - ``clk_adapt``
-     - five ICGs on ``clk`` in the top, one enable toggling
+     - ICG on ``clk`` in the top, enable toggling
      - 2285.6 ps
      - SRAM read ports, engines, gradient send, tap integrators and broadcast, shadow taps
    * - shift
@@ -678,24 +678,9 @@ Clocks
      - 10 ns
      - scan chains; every clock gate is open
 
-``clk_adapt`` comes from integrated clock gates whose enable is one register
+``clk_adapt`` comes from an integrated clock gate whose enable is a register
 that toggles every cycle, so its rising edges fall on every other ``clk``
-edge and it is synchronous to ``clk``. There are five gates with the same
-enable and the same test enable (``scan_en``): one for the top's own
-``clk_adapt`` registers at the north centre, and one for each partition,
-placed beside the partition's clock pins at the end of its ``clk`` branch.
-Both clocks of a partition therefore share the branch along the strip and
-differ only by the gate and a few microns of wire. With one gate at the
-root, each partition's ``clk`` and ``clk_adapt`` ran separate branches of
-about 250 ps, and the 5% derate on the two of them took about 25 ps from
-the hold margin of the paths between the clocks inside the partition,
-beyond the 20 ps that the partition allows between its clocks.
-
-The gates share the enable and the test enable. The toggle register is a
-register of the top's balanced ``clk`` tree, so it is clocked with the top's
-registers, about 100 ps after the partition gates' clock pins at FF. The
-enable is a one-cycle path of ``clk`` to each gate's clock-gating check,
-with that difference in favour of hold and against setup. Every transfer between the two clocks
+edge and it is synchronous to ``clk``. Every transfer between the two clocks
 is timed as a one-period path of ``clk``. A ``clk`` signal that ``clk_adapt``
 logic samples must hold through the cycle that ends at a ``clk_adapt`` edge.
 There is no asynchronous domain and no synchronizer.

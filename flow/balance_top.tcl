@@ -18,9 +18,7 @@ proc delay_load {iterm count} {
     global delay_master delay_count
     set block [ord::get_db_block]
     set feed [$iterm getNet]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [[$iterm getInst] getLocation] x y
     $iterm disconnect
     for {set i 0} {$i < $count} {incr i} {
         incr delay_count
@@ -73,11 +71,9 @@ proc measure_groups {{source ""}} {
     }
     dict for {name branch} $branches {
         lassign $branch first iterm clock
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set latency [pin_latency $pin]
+        set latency [pin_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
         foreach corner $flow_corners {
-            set value [corrected $clock $corner [dict get $latency $corner] [pin_gate $pin]]
-            dict set means $name $corner [expr {$value + [partition_insertion $clock $corner]}]
+            dict set means $name $corner [expr {[corrected $clock $corner [dict get $latency $corner]] + [partition_insertion $clock $corner]}]
         }
     }
     dict for {group times} $means { puts [format "balance: %-24s SS %6.1f ps FF %6.1f ps" $group [dict get $times SS] [dict get $times FF]] }
@@ -98,7 +94,7 @@ proc insert_point {group} {
         }
         return $root
     }
-    return [lindex [dict get $branches $group] 3]
+    return [lindex [dict get $branches $group] 0]
 }
 
 proc balance {means delay_ss delay_ff} {
@@ -109,81 +105,36 @@ proc balance {means delay_ss delay_ff} {
     set target_ss [dict get $means $target SS]
     set target_ff [dict get $means $target FF]
     puts [format "balance: target %s, SS %.1f ps FF %.1f ps" $target $target_ss $target_ff]
-    # A partition's two groups take one count between them, ahead of their
-    # shared branch, and then up to three stages on one side after the split
-    # to bring the partition's two clocks together. The paths between them
-    # have only the 20 ps allowance, and their hold binds at FF.
-    global branches
-    set sets {}
-    dict for {group times} $means {
-        if {[dict exists $branches $group]} {
-            dict lappend sets [[lindex [dict get $branches $group] 0] getInst] $group
-        } else {
-            dict set sets $group [list $group]
-        }
-    }
     set added {}
-    dict for {key groups} $sets {
+    dict for {group times} $means {
         set best 0
         set best_error 1e9
         for {set count 0} {$count <= 40} {incr count} {
-            set error 0.0
-            foreach group $groups {
-                set times [dict get $means $group]
-                set error [expr {max($error, 0.5 * abs([dict get $times SS] + $count * $delay_ss - $target_ss), abs([dict get $times FF] + $count * $delay_ff - $target_ff))}]
-            }
+            set error [expr {max(0.5 * abs([dict get $times SS] + $count * $delay_ss - $target_ss), abs([dict get $times FF] + $count * $delay_ff - $target_ff))}]
             if {$error < $best_error} {
                 set best $count
                 set best_error $error
             }
         }
-        set counts {}
-        foreach group $groups { dict set counts $group $best }
-        if {[llength $groups] == 2} {
-            lassign $groups first second
-            set difference_ss [expr {[dict get $means $first SS] - [dict get $means $second SS]}]
-            set difference_ff [expr {[dict get $means $first FF] - [dict get $means $second FF]}]
-            set best_own 0
-            set best_error [expr {max(abs($difference_ff), 0.5 * abs($difference_ss))}]
-            for {set own -3} {$own <= 3} {incr own} {
-                set error [expr {max(abs($difference_ff + $own * $delay_ff), 0.5 * abs($difference_ss + $own * $delay_ss))}]
-                if {$error < $best_error} {
-                    set best_own $own
-                    set best_error $error
-                }
-            }
-            if {$best_own > 0} { dict incr counts $first $best_own }
-            if {$best_own < 0} { dict incr counts $second [expr {-$best_own}] }
-        }
-        dict for {group count} $counts {
-            if {$count} { dict set added $group $count }
-        }
+        if {$best} { dict set added $group $best }
     }
 
-    # The top's divider gate feeds every clk_adapt tree of the top, so the
-    # delay that all of them need goes ahead of it. A partition's two groups
-    # share its branch, so the delay that both need goes ahead of the branch.
-    global adapt_gate tree_clock branches
-    set owners {}
-    dict for {group clock} $tree_clock {
-        if {$clock eq "clk_adapt" && [dict exists $means $group]} { dict lappend owners divider $group }
+    # The divider's gate feeds the top's clk_adapt tree and every partition's
+    # clk_adapt branch, so the delay that all of them need goes ahead of it.
+    global adapt_gate tree_clock
+    set shared {}
+    dict for {group times} $means {
+        set clock [expr {[dict exists $tree_clock $group] ? [dict get $tree_clock $group] : [lindex [dict get $::branches $group] 2]}]
+        if {$clock eq "clk_adapt"} { lappend shared $group }
     }
-    dict for {group branch} $branches { dict lappend owners [[lindex $branch 0] getInst] $group }
-    set own $added
-    dict for {owner groups} $owners {
-        set common [tcl::mathfunc::min {*}[lmap group $groups { expr {[dict exists $added $group] ? [dict get $added $group] : 0} }]]
-        if {!$common} continue
-        if {$owner eq "divider"} {
-            delay_load [[[ord::get_db_block] findInst $adapt_gate] findITerm CLK] $common
-            puts "balance: $common delay stages ahead of the divider's gate"
-        } else {
-            delay_load [lindex [dict get $branches [lindex $groups 0]] 0] $common
-            puts "balance: $common delay stages ahead of [$owner getName]"
-        }
-        foreach group $groups { dict incr own $group [expr {-$common}] }
+    set common [tcl::mathfunc::min {*}[lmap group $shared { expr {[dict exists $added $group] ? [dict get $added $group] : 0} }]]
+    if {$common} {
+        delay_load [[[ord::get_db_block] findInst $adapt_gate] findITerm CLK] $common
+        puts "balance: $common delay stages ahead of the divider's gate"
     }
-    dict for {group count} $own {
-        if {$count} { delay_load [insert_point $group] $count }
+    dict for {group count} $added {
+        set own [expr {$group in $shared ? $count - $common : $count}]
+        if {$own} { delay_load [insert_point $group] $own }
     }
     return $added
 }
@@ -191,7 +142,7 @@ proc balance {means delay_ss delay_ff} {
 
 # Groups found again by name in a later stage: the tree roots that the
 # builder named clkbuf_0_NET, with the clock of the root buffer that they
-# hang from, and the branch chains with each partition's clk_adapt gate.
+# hang from, and the branch chains.
 proc find_groups {} {
     global roots branches tree_clock
     set block [ord::get_db_block]
@@ -215,13 +166,9 @@ proc find_groups {} {
                 }
             }
             dict set tree_clock $net [expr {[$source getName] eq "clkroot_adapt_buffer" ? "clk_adapt" : "clk"}]
-        } elseif {[regexp {^clkbranch_(u_part\d+)_0$} $name -> part]} {
+        } elseif {[regexp {^clkbranch_(u_part\d+)_(clk|clk_adapt)_0$} $name -> part pin]} {
             set sink [$block findInst $part]
-            set pin [$sink findITerm clk]
-            dict set branches ${part}_clk [list [$inst findITerm A] $pin clk $pin]
-            set pin [$sink findITerm clk_adapt]
-            set gate [$block findInst [pin_gate [get_pins $part/clk_adapt]]]
-            dict set branches ${part}_clk_adapt [list [$inst findITerm A] $pin clk_adapt [$gate findITerm CLK]]
+            dict set branches ${part}_$pin [list [$inst findITerm A] [$sink findITerm $pin] $pin]
         }
     }
 }

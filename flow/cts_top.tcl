@@ -18,26 +18,19 @@ clock_wires
 set gate_pins {}
 set sram_pins {}
 set partition_pins {}
-set partition_gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
         set iterm [$inst findITerm CLK]
-        set sink ""
-        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[[[$load getInst] getMaster] getName] eq $partition_master} { set sink [$load getInst] }
-        }
-        if {$sink ne ""} {
-            dict set partition_gates [$sink getName] $inst
-        } else {
-            lappend gate_pins [list $iterm [[$iterm getNet] getName]]
-        }
+        lappend gate_pins [list $iterm [[$iterm getNet] getName]]
     } elseif {$master eq $logram} {
         set iterm [$inst findITerm $log_clock_pin]
         lappend sram_pins [list $iterm [[$iterm getNet] getName]]
     } elseif {$master eq $partition_master} {
-        set iterm [$inst findITerm clk]
-        lappend partition_pins [list $iterm [[$iterm getNet] getName]]
+        foreach pin {clk clk_adapt} {
+            set iterm [$inst findITerm $pin]
+            lappend partition_pins [list $iterm [[$iterm getNet] getName]]
+        }
     }
 }
 set tree_nets {clk}
@@ -49,7 +42,6 @@ foreach item $gate_pins {
     dict set tree_clock $gated [expr {[[$iterm getInst] getName] eq $adapt_gate ? "clk_adapt" : $net}]
 }
 foreach item [concat $gate_pins $sram_pins $partition_pins] { [lindex $item 0] disconnect }
-dict for {part gate} $partition_gates { [$gate findITerm CLK] disconnect }
 
 # trees
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
@@ -107,22 +99,19 @@ foreach item $gate_pins {
 }
 
 # Partition branches
-# Each partition's clk pin gets a chain of branch buffers along the north
-# band, the same number for near and far partitions, so that only the wire
-# differs between them. The partition's own clk_adapt gate stands at the end
-# of the chain beside the pins, so that both clocks share the chain and only
-# the gate and the last few microns of wire are theirs alone.
+# Each partition pin gets a chain of branch buffers along the north band,
+# the same number for near and far partitions, so that only the wire
+# differs between them.
 set branch_stages 4
 set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set branch_y $root_y
 set branches {}
 foreach item $partition_pins {
     lassign $item iterm net
-    set part [$iterm getInst]
+    set feed [expr {$net eq "clk" ? $root_net : $adapt_net}]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set name [$part getName]
-    set feed $root_net
+    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
     set first ""
     for {set stage 0} {$stage < $branch_stages} {incr stage} {
         set buffer [odb::dbInst_create $block $branch_master clkbranch_${name}_$stage]
@@ -139,15 +128,7 @@ foreach item $partition_pins {
         set feed $out
     }
     $iterm connect $feed
-    dict set branches ${name}_clk [list $first $iterm clk $iterm]
-
-    set gate [dict get $partition_gates $name]
-    [$gate findITerm CLK] connect $feed
-    set adapt_box [[$part findITerm clk_adapt] getBBox]
-    $gate setLocation [expr {([$adapt_box xMin] + [$adapt_box xMax]) / 2}] $branch_y
-    $gate setPlacementStatus PLACED
-    [[$gate findITerm GCLK] getNet] setSigType CLOCK
-    dict set branches ${name}_clk_adapt [list $first [$part findITerm clk_adapt] clk_adapt [$gate findITerm CLK]]
+    dict set branches $name [list $first $iterm $net]
 }
 global_connect
 detailed_placement

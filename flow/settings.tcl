@@ -115,7 +115,6 @@ set setup_margin 10
 
 # top
 set adapt_gate u_clock_divider.u_gate.u_cell
-set adapt_gates u_clock_divider.u_gate*.u_cell
 set top_strap_width 1.7
 set m8_pitch 5.4
 set m8_spacing 1.0

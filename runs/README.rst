@@ -140,6 +140,16 @@ views are estimates.
      - +8.7 (sign-off)
      - 0
      - 0 router
+   * - route-top-7
+     - iqse
+     - one clk_adapt gate per partition; stopped in global route after a branch detour (top_closure.rst)
+     - 17,773 (tree stage)
+     - not reached
+     - +0.1 (tree stage)
+     - 0
+     - not reached
+     - not reached
+     - not routed
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst and top_closure.rst. Cell counts

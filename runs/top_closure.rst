@@ -214,3 +214,103 @@ run (runs/iqse_signoff.txt) gave SIGNOFF PASS: setup +18.7 ps at SS, hold
 +8.7 ps at FF, IR drop 1.70% on VDD and 2.26% on VSS, 0 DRC markers, with
 all 29 checks passed. The design is still not signed off, because the flat
 timing check fails.
+
+Flat hold at FF: the cause
+--------------------------
+
+The worst flat hold path of route-top-6 at FF runs inside ``u_part3`` from
+``u_adapt.u_taps.ordered_x[58]`` (``clk_adapt``) to ``taps_x[58]``
+(``clk``), with the whole clock network from the top's root in one report
+(``report_checks -path_delay min -format full_clock_expanded`` in the flat
+session, FF, func):
+
+::
+
+    launch  clk in 2.4, clkroot_buffer 17.0, divider gate 44.2, clkroot_adapt_buffer 58.4,
+            clkbranch_u_part3_clk_adapt_3 225.6 (partition pin), register 323.9
+    capture clk in 3.1, clkroot_buffer 19.7, 8 delay buffers 141.9,
+            clkbranch_u_part3_clk_3 265.7 (partition pin), register 379.1
+            clock uncertainty 8.0, clock reconvergence pessimism -2.7, library hold time 6.1
+    slack -4.8 ps
+
+The two clocks share only the port and the root buffer (2.7 ps of
+reconvergence credit). From there each runs its own chain to the partition,
+about 210 ps of ``clk_adapt`` and 246 ps of ``clk``. Without the derates
+the two pins are 15.5 ps apart (237.5 and 253.0 ps), within the partition's
+20 ps allowance. The 5% derate, early on the launch and late on the capture,
+adds 0.05 x (237.5 + 253.0) = 24.5 ps, which the allowance does not cover.
+The inside of the partition is as its own sign-off timed it.
+
+Insertion delay and skew of route-top-6
+---------------------------------------
+
+The flat timing script now reports the insertion delay of every register by
+clock and the spread within each group. On route-top-6 (func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - insertion, all registers
+     - skew
+     - partitions against the top's clk registers
+   * - SS
+     - clk
+     - 544.8 to 616.8 ps
+     - 72.0 ps
+     - -42.4 to -12.5 ps
+   * - SS
+     - clk_adapt
+     - 542.9 to 706.5 ps
+     - 163.5 ps
+     - -38.2 to +4.7 ps
+   * - FF
+     - clk
+     - 336.8 to 362.5 ps
+     - 25.8 ps
+     - -9.1 to +1.5 ps
+   * - FF
+     - clk_adapt
+     - 336.1 to 445.3 ps
+     - 109.2 ps
+     - -4.5 to +6.4 ps
+
+The late end of ``clk_adapt`` (445 ps at FF, 706 ps at SS) is one gated
+tree of the top's own registers. About 120 ps of each partition's ``clk``
+branch is delay buffers that only balance it against the top's tree.
+
+route-top-7
+-----------
+
+route-top-7 tried the fix of the cause above. Each partition got its own
+``clk_adapt`` gate in the top, beside its clock pins at the end of its
+``clk`` branch, with the top's own gate and all four on the one toggle
+enable. Both clocks of a partition then share the branch, and their
+difference is the gate's delay, a few microns of wire and the derate on
+them. The change was reviewed from the requirements and the changed
+specification (design review rows G1 to G4). The bench passed on the
+changed RTL (lock, design and bench checks).
+
+At the tree stage each partition's two clocks came within 8 to 10 ps of
+each other at FF and 3 to 9 ps at SS. The first global route then detoured
+one branch segment, ``clkbranch_u_part0_0_net``, which should be about 75 um
+long: its guides add up to 687 um, and it cost 344 ps at SS where the other
+first segments cost 26 to 33 ps. The rebalance took that as the latest
+group and put 13 to 17 delay stages ahead of every other tree and branch.
+Once the changed nets were routed again the detour was gone, so the tree was
+left about 300 ps out of balance, and the repair that follows started from
+-381 ps of setup and -495 ps of hold. The run was stopped there.
+
+::
+
+    balance: u_part0_clk              SS  775.9 ps FF  546.5 ps
+    balance: u_part1_clk              SS  507.5 ps FF  308.1 ps
+    balance: target u_part0_clk, SS 775.9 ps FF 546.5 ps
+    balance: 15 delay stages ahead of clkbranch_u_part1_0
+
+The design keeps its single gate until the change closes, so the committed
+RTL is the one that route-top-6 and the clean ``make signoff`` run built.
+The next attempt needs the branches routed before they are measured (or
+routed with priority on the clock layers), and a rebalance that does not
+follow a group that moves by hundreds of picoseconds between two routes.

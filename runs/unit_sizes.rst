@@ -21,9 +21,10 @@ flow's own synthesis (``make unit-sizes``)::
     LEVEL=partition yosys -c scripts/unit_sizes.tcl
     LEVEL=top yosys -c scripts/unit_sizes.tcl
 
-The figures are from commit 8380c26. The partition RTL is the one frozen in
-the specification (Floorplan). Since the freeze the top has gained four clock
-gates in the clock divider, which is 4 cells. Each level takes under half a
+The figures are from commit 8380c26. The partition RTL there is the one
+frozen in the specification (Floorplan). The top there had four more clock
+gates in the clock divider (4 cells), a change that was tried in route-top-7
+and then taken out of the design until its clock tree closes. Each level takes under half a
 minute on one core.
 
 Cells are standard cells. The SRAMs are macros and are counted in neither
