@@ -690,6 +690,27 @@ so the adaptation flops see every reset cycle, and the divider starts from
 the fixed phase given under Windows. Every other functional clock gate is
 open while its domain is in reset.
 
+Skew between the levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port budgets count from its own registers' mean clock
+arrival, as if the top delivered its clocks aligned with the top's
+registers. At FF the two levels must be within 20 ps of each other, which
+is what the partition's hold budgets assume (a top register's fastest
+clock-to-output of about 37 ps less 20 ps gives the 15 ps minimum input
+delay), and the flat timing script holds each partition's mean to it. At SS
+the partition's registers arrive up to 42 ps before the top's (route-top-6),
+because the branches to the partitions are mostly wire and the top's tree
+mostly cells, and the two scale differently between the corners. That skew
+shortens the top's share of every path into a partition and lengthens its
+share of every path out of one. The budgets do not carry it as a number.
+The top's own sign-off covers it instead, because it times each boundary
+path on the partition's timing model, which holds the partition's insertion
+delay behind its clock pins, with the real arrival of the top's clock at
+those pins. Setup met at SS in the top's sign-off and in flat timing
+(+18.7 ps, route-top-6) is therefore the check that the budgets cover the
+SS skew.
+
 Reset
 -----
 

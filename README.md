@@ -111,6 +111,21 @@ project's own checks, and fails if any of them fails:
 A full `make signoff` takes several hours and has not been run end to end
 from a clean checkout. Its stages were run one by one (runs/README.rst).
 
+    make handoff
+
+writes the hand-off views of both levels from the final databases into
+`build/handoff/`: GDS, LEF abstracts, timing models at SS, FF and TT
+(estimates, because the SRAMs have typical views only), netlists with supply
+ports, SPEF and stand-alone SDC by mode, with a manifest of each file, its
+writer and the commit. It then loads every view as an integrator would
+(`make check-handoff`). The manifest's notes list what the views lack, for
+example supply pins as plain pins in the timing models.
+
+    make unit-sizes
+
+synthesizes both levels with the flow's settings but keeps the hierarchy,
+and reports cells and area by unit (runs/unit_sizes.rst).
+
 `build/` holds every output and is not committed. A stage reruns when the
 output of the stage before it is newer than its own, or when the contents of
 its RTL, scripts or constraints change. The sources' dates are not used,
