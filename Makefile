@@ -141,7 +141,7 @@ ci-top: $(T)/5_scan_stitch.odb flow/ci_checks.tcl
 
 # checks
 check-vt:
-	VT_FILES="$(wildcard $(FLOW)/*/1_synth.v $(FLOW)/*/[2-9]_*.odb)" $(OPENROAD) scripts/check_vt.tcl
+	VT_FILES="$(wildcard $(FLOW)/*/1_synth.v $(FLOW)/*/[2-9]_*.odb $(FLOW)/*/1[0-9]_*.odb)" $(OPENROAD) scripts/check_vt.tcl
 
 check-floorplan: check-floorplan-partition check-floorplan-top
 check-floorplan-partition: $(P)/7_detail_place.odb scripts/check_floorplan.tcl

@@ -20,13 +20,65 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock pins of each partition
+# The partition is signed off with its clk and clk_adapt pins at one time
+# and 20 ps allowed between them. The tree aligns the partitions' register
+# means with the top's instead, which leaves clk_adapt up to 16 ps ahead of
+# clk at the pins, and the 5% derate on the two separate branches adds about
+# 25 ps to that. Flat hold between the two clocks inside the partition then
+# failed by 4.8 ps at FF. The earlier pin of each partition is delayed here
+# by whole buffer stages to bring the two pins together, SS counting half as
+# in the balance.
+# The incremental route starts first, so that it routes the new nets too.
+global_route -start_incremental
+set align_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set stage_ss 24.5
+set stage_ff 14.2
+foreach part [$block getInsts] {
+    if {[[$part getMaster] getName] ne $partition_master} continue
+    set name [$part getName]
+    set clk_times [pin_latency [get_pins $name/clk]]
+    set adapt_times [pin_latency [get_pins $name/clk_adapt]]
+    set difference_ss [expr {[dict get $adapt_times SS] - [dict get $clk_times SS]}]
+    set difference_ff [expr {[corrected clk_adapt FF [dict get $adapt_times FF]] - [dict get $clk_times FF]}]
+    set best 0
+    set best_error [expr {max(abs($difference_ff), 0.5 * abs($difference_ss))}]
+    for {set count -3} {$count <= 3} {incr count} {
+        set error [expr {max(abs($difference_ff + $count * $stage_ff), 0.5 * abs($difference_ss + $count * $stage_ss))}]
+        if {$error < $best_error} {
+            set best $count
+            set best_error $error
+        }
+    }
+    puts [format "eco: %s clk_adapt pin %+.1f ps from clk at SS, %+.1f ps at FF, %d stages" $name $difference_ss $difference_ff $best]
+    if {!$best} continue
+    set pin [expr {$best > 0 ? "clk_adapt" : "clk"}]
+    set iterm [$part findITerm $pin]
+    set feed [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMax] + int($macro_halo * [$block getDefUnits])}]
+    $iterm disconnect
+    for {set stage 0} {$stage < abs($best)} {incr stage} {
+        set buffer [odb::dbInst_create $block $align_master clkalign_${name}_${pin}_$stage]
+        set out [odb::dbNet_create $block clkalign_${name}_${pin}_${stage}_net]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed $out
+    }
+    $iterm connect $feed
+}
+global_connect
+
 # repair
 # A few slew and hold misses remain after detailed routing, where the
 # extracted routes differ from the global ones: long nets from the loop
 # capture registers, and paths between branches of the top's tree. The hold
 # margin is small, so that only those paths are touched.
 set eco_hold_margin 5
-global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 detailed_placement
