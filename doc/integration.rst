@@ -68,3 +68,16 @@ add those 20 ps to the setup and hold uncertainty between ``clk`` and
 by the flat timing check (``make check-flat``). The branches to the
 partitions are mostly wire and the top's tree mostly cells, so the slow
 corner's offsets differ and are reported only.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from the final databases
+into ``build/handoff/``, with a manifest of each file, the script that wrote
+it and the commit. The views are GDS (the top with the partition's layout
+merged, the SRAMs as empty cells), LEF abstracts, timing models at SS, FF
+and TT, netlists with supply ports, SPEF and one SDC per mode with its
+budgets as plain numbers. The timing models are estimates, because the SRAMs
+have typical views only. The manifest's notes list what the views lack, for
+example the supply pins, which the timing models carry as plain pins, and
+the top's abstract, which obstructs M8 and M9 over the whole core.

@@ -150,7 +150,17 @@ views are estimates.
      - not reached
      - not reached
      - not routed
+   * - route-top-8
+     - iqse
+     - route-top-6 rebuilt by the clean run, and the ECO stage aligning each partition's clock pins (3 buffers); flat timing passes
+     - 17,935
+     - see sign-off
+     - +17.9 (flat)
+     - 0
+     - +5.1 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
-placement.rst, routing.rst, top_routing.rst and top_closure.rst. Cell counts
+placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst and unit_sizes.rst. Cell counts
 of the top are after detailed routing, without taps and fill.

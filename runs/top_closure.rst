@@ -314,3 +314,58 @@ RTL is the one that route-top-6 and the clean ``make signoff`` run built.
 The next attempt needs the branches routed before they are measured (or
 routed with priority on the clock layers), and a rebalance that does not
 follow a group that moves by hundreds of picoseconds between two routes.
+
+route-top-8
+-----------
+
+route-top-8 fixes the flat hold miss by ECO on the routed database of
+route-top-6, which the clean ``make signoff`` run had rebuilt exactly. The
+partition is signed off with its ``clk`` and ``clk_adapt`` pins at one time
+and 20 ps allowed between them, while the tree aligned the partitions'
+register means with the top's. That left ``clk_adapt`` ahead of ``clk`` at
+the pins of three partitions, the wrong way for the paths from ``clk_adapt``
+to ``clk`` once the derate on the two branches is added. The ECO stage
+(flow/eco_top.tcl) now measures both pins of each partition on the extracted
+routes and delays the earlier one by whole buffer stages, SS counting half:
+
+::
+
+    eco: u_part0 clk_adapt pin -22.2 ps from clk at SS, -18.2 ps at FF, 1 stages
+    eco: u_part1 clk_adapt pin -19.3 ps from clk at SS, -11.7 ps at FF, 1 stages
+    eco: u_part2 clk_adapt pin -0.8 ps from clk at SS, +2.4 ps at FF, 0 stages
+    eco: u_part3 clk_adapt pin -41.2 ps from clk at SS, -18.8 ps at FF, 1 stages
+    eco: 11 cells changed, 399 nets routed again
+
+The first try inserted the buffers before the incremental global route had
+started, so their nets got no guides and detailed routing stopped with
+"nets left unrouted". The incremental route now starts ahead of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - route-top-6
+     - route-top-8
+   * - setup WNS, SS
+     - +18.7 ps
+     - +17.9 ps
+   * - hold WNS, SS
+     - +11.1 ps
+     - +31.9 ps
+   * - hold WNS, FF
+     - -4.8 ps (TNS -104.3 ps)
+     - +5.1 ps
+   * - worst hold path, FF
+     - ``u_part3`` ``ordered_x[58]`` to ``taps_x[58]``
+     - ``rx_y[110]`` to ``u_part3`` ``slots[38]``
+   * - clk_adapt to clk inside a partition, FF
+     - -4.8 ps
+     - no path among the ten worst of its group
+   * - partitions against the top's clk registers, FF
+     - -9.1 to +6.4 ps
+     - -9.1 to +14.6 ps (``clk_adapt`` of ``u_part1``)
+
+``make check-flat`` passes on route-top-8 (runs/flat_timing_route-top-8.txt).
+The one-gate-per-partition structure of route-top-7 remains the better
+fix of the cause, because it removes the derate between the two branches
+instead of balancing it, and stays open.
