@@ -154,10 +154,10 @@ views are estimates.
      - iqse
      - route-top-6 rebuilt by the clean run, and the ECO stage aligning each partition's clock pins (3 buffers); flat timing passes
      - 17,935
-     - see sign-off
-     - +17.9 (flat)
+     - 2,220.5 (sign-off)
+     - +17.9 (sign-off and flat)
      - 0
-     - +5.1 (flat)
+     - +8.7 (sign-off), +5.1 (flat)
      - 0
      - 0 router
 

@@ -366,6 +366,12 @@ started, so their nets got no guides and detailed routing stopped with
      - -9.1 to +14.6 ps (``clk_adapt`` of ``u_part1``)
 
 ``make check-flat`` passes on route-top-8 (runs/flat_timing_route-top-8.txt).
+Its full sign-off run (runs/iqse_signoff.txt) gave SIGNOFF PASS on all 30
+checks: setup +17.9 ps at SS, hold +8.7 ps at FF, IR drop 1.70% on VDD and
+2.26% on VSS, 0 DRC markers in the judged rules, 128.45 mW. The scan shift,
+four-state, Vt and floorplan checks pass on it too (``make check-scan
+check-four-state check-vt check-floorplan``). These runs were made on the
+working build, not in a clean ``make signoff``.
 The one-gate-per-partition structure of route-top-7 remains the better
 fix of the cause, because it removes the derate between the two branches
 instead of balancing it, and stays open.
