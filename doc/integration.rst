@@ -61,8 +61,9 @@ Clocks between the levels
 
 The partitions are hardened with their own clock trees. The top's tree must
 bring each partition's registers (the clock pin latency plus the partition's
-own insertion delay) within 20 ps of the top's registers, and the gated
-``clk_adapt`` branch within 20 ps of ``clk``. The partition's constraints
+own insertion delay) within 20 ps of the top's registers, and each
+partition's ``clk`` and ``clk_adapt`` pins to the same time, which the
+top's ECO stage does by whole buffer stages. The partition's constraints
 add those 20 ps to the setup and hold uncertainty between ``clk`` and
 ``clk_adapt``. The budget protects hold, so it is judged at the fast corner
 by the flat timing check (``make check-flat``). The branches to the

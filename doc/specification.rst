@@ -708,8 +708,19 @@ The top's own sign-off covers it instead, because it times each boundary
 path on the partition's timing model, which holds the partition's insertion
 delay behind its clock pins, with the real arrival of the top's clock at
 those pins. Setup met at SS in the top's sign-off and in flat timing
-(+18.7 ps, route-top-6) is therefore the check that the budgets cover the
+(+17.9 ps, route-top-8) is therefore the check that the budgets cover the
 SS skew.
+
+Between its own two clocks the partition is signed off with its ``clk`` and
+``clk_adapt`` pins at one time and 20 ps allowed between them. The two
+branches to a partition are separate from the root on, so the 5% derate on
+them (about 25 ps for two branches of about 240 ps) uses more than that
+allowance unless the pins arrive together. The top's tree aligns the
+partitions' register means with its own, which leaves ``clk_adapt`` up to
+19 ps ahead of ``clk`` at the pins, because the partition's own ``clk`` tree
+is about 15 ps deeper than its ``clk_adapt`` tree. The top's ECO stage
+therefore delays the earlier pin of each partition by whole buffer stages
+until the two pins meet, the slow corner counting half.
 
 Reset
 -----
