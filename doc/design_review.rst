@@ -96,9 +96,11 @@ column "status" says whether that test or run has been made.
      - Partition registers within 20 ps of the top's, the gated branch
        within 20 ps of ``clk``, and 20 ps more hold uncertainty between
        ``clk`` and ``clk_adapt`` in the partition.
-     - The flat timing script at both corners in both modes, which has not
-       been written yet. The partition's routed clocks are measured (clk
-       193 ps, clk_adapt 219 ps mean insertion at SS).
+     - The flat timing script at both corners in both modes (``make
+       check-flat``). It failed hold by 4.8 ps at FF in the clean run at
+       54a8843, because the derate on the two separate branches exceeded
+       the 20 ps, and passes on route-top-8 (+5.1 ps) with each partition's
+       two clock pins aligned.
    * - R9
      - low
      - Hold buffers at the SRAM inputs and in scan shift were missing from
@@ -118,8 +120,8 @@ column "status" says whether that test or run has been made.
        between ``clk`` and ``clk_adapt`` in both directions as well, and the
        flat timing script runs setup and hold at the slow and fast corners.
      - The partition's sign-off timing, which passes with the 55 ps setup
-       uncertainty between the clocks. The flat timing script at both
-       corners has not been written yet.
+       uncertainty between the clocks, and the flat timing script at both
+       corners (setup +17.9 ps at SS on route-top-8).
    * - C2
      - medium
      - The first fill after a restart began at the restart window S, whose
