@@ -22,7 +22,8 @@ tree, which left each partition's `clk_adapt` pin up to 19 ps ahead of its
 The top's ECO stage now brings the two pins together, and route-top-8 (that
 stage on the clean run's routed top) passes flat timing with hold +5.1 ps at
 FF (runs/flat_timing_route-top-8.txt) and gives SIGNOFF PASS at the top on all 30 checks
-(runs/iqse_signoff.txt). A clean `make signoff` with the ECO stage has not
+(runs/iqse_signoff.txt), with the flow files of commit 0f88148 and the
+design of 54a8843. A clean `make signoff` with the ECO stage has not
 been run, so the open item stays in `signoff/pending`, beside the cell
 count.
 
