@@ -69,7 +69,8 @@
       "+test=restart",
       "+test=identity",
       "+test=cross",
-      "+test=skew"
+      "+test=skew",
+      "+test=skew_range"
     ],
     "timescale": "1ns/1ps"
   },

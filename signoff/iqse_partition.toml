@@ -95,6 +95,7 @@ plusargs = [
     "+test=identity",
     "+test=cross",
     "+test=skew",
+    "+test=skew_range",
 ]
 
 [[inserted]]

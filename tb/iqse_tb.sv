@@ -3,7 +3,7 @@
 
 module iqse_tb;
 
-  localparam int MAX_LINES = 20000;
+  localparam int MAX_LINES = 28000;
   localparam int MAX_REPORTS = 12;
   localparam int MIN_RESET = 6;
   localparam int WINDOW = 64;
@@ -713,7 +713,9 @@ module iqse_tb;
         break;
       for (int start = 0; start + key.len() < line.len(); start++) begin
         token = line.substr(start, start + key.len() - 1);
-        if (token == key && line.substr(start + key.len(), start + key.len()) == "=") begin
+        // a key stands after a space, so skew_x_milli does not match mid_skew_x_milli
+        if (token == key && line.substr(start + key.len(), start + key.len()) == "="
+            && start > 0 && line.substr(start - 1, start - 1) == " ") begin
           found = $sscanf(line.substr(start + key.len() + 1, line.len() - 1), "%d", value);
           seen_key = found == 1;
           break;
@@ -724,8 +726,11 @@ module iqse_tb;
     return seen_key;
   endfunction
 
-  task automatic measure_skew(string path);
+  // prefix "" judges the taps read last; "mid_" those read by the case's
+  // mid_line, for a case that moves the skew and adapts again.
+  task automatic measure_skew(string path, string prefix);
     string name;
+    string figure;
     int    base;
     int    numerator;
     int    denominator;
@@ -737,6 +742,9 @@ module iqse_tb;
     bit    one_epoch;
 
     have_tolerance = case_setting(path, "skew_tolerance_milli", tolerance);
+    figure = test_name == "skew" ? "skew" : test_name;
+    if (prefix != "")
+      figure = {figure, "_", prefix.substr(0, prefix.len() - 2)};
 
     for (int polarization = 0; polarization < 2; polarization++) begin
       name = polarization == 0 ? "x" : "y";
@@ -769,15 +777,15 @@ module iqse_tb;
                tap_value[base + 4], tap_value[base + 5], tap_value[base + 6]);
       if (!one_epoch)
         $display("note: the direct taps of %s were read across a possible update", name);
-      $display("FIGURE skew_%s_milli %0d", name, milli);
+      $display("FIGURE %s_%s_milli %0d", figure, name, milli);
 
-      if (case_setting(path, {"skew_", name, "_milli"}, want)) begin
+      if (case_setting(path, {prefix, "skew_", name, "_milli"}, want)) begin
         if (!have_tolerance)
           check_failed(line_count, "skew: case states a skew but no skew_tolerance_milli");
         else if (milli > want + tolerance || milli < want - tolerance)
-          check_failed(line_count, $sformatf("skew %s %0d milli, case states %0d +- %0d", name, milli, want, tolerance));
+          check_failed(line_count, $sformatf("%sskew %s %0d milli, case states %0d +- %0d", prefix, name, milli, want, tolerance));
       end else begin
-        $display("note: case states no skew_%s_milli, so only the bit-exact answers judge it", name);
+        $display("note: case states no %sskew_%s_milli, so only the bit-exact answers judge it", prefix, name);
       end
     end
   endtask
@@ -789,6 +797,8 @@ module iqse_tb;
     string expected_path;
     int    handle;
     int    low_cycles;
+    int    mid_line;
+    bit    have_mid;
     real   ratio;
 
     period_ns = clock_period();
@@ -871,6 +881,7 @@ module iqse_tb;
     check_start = 4;
 
     $display("run %s: %0d cycles at %0.4f ns", test_name, line_count, period_ns);
+    have_mid = case_setting(stim_path, "mid_line", mid_line);
 
     // play the case
     for (int cycle = 0; cycle < line_count; cycle++) begin
@@ -885,7 +896,14 @@ module iqse_tb;
       seen[cycle] = {fec_valid, fec_overhead, fec_y_soft, fec_x_soft};
       compare_with_model(cycle);
       check_cycle(cycle);
+      if (have_mid && cycle == mid_line) begin
+        measure_skew(stim_path, "mid_");
+        for (int index = 0; index < 16; index++)
+          tap_read[index] = 1'b0;
+      end
     end
+    if (have_mid && (mid_line < 0 || mid_line >= line_count))
+      check_failed(line_count, $sformatf("mid_line %0d is outside the case", mid_line));
 
     $display("FIGURE cycles %0d", line_count);
 
@@ -904,14 +922,14 @@ module iqse_tb;
     if (test_name == "loop_latency")
       measure_loop_latency();
 
-    if (test_name == "cross" || test_name == "skew") begin
+    if (test_name == "cross" || test_name == "skew" || test_name == "skew_range") begin
       $display("cross taps: %0d tap answers, %0d hIQ and hQI pairs compared", tap_answers, cross_pairs);
       if (cross_pairs == 0)
         check_failed(line_count, "no pair of hIQ and hQI answers from one stable stretch");
     end
 
-    if (test_name == "skew")
-      measure_skew(stim_path);
+    if (test_name == "skew" || test_name == "skew_range")
+      measure_skew(stim_path, "");
 
     $display("checked %0d answers against their requests", answers_checked);
     $display("compared %0d masked groups: %0d mismatches with the model, %0d failed checks",

@@ -1017,6 +1017,82 @@ def check_skew(case, true_skew=(0.15, -0.10)):
             "outer_difference_trajectory": outer, "last_entry": entry}
 
 
+def skew_range():
+    """The readout across the range that the specification states (Skew
+    readout): adapts with no skew and reads the taps, then moves both
+    polarizations to the far end at the opposite signs of the skew run,
+    adapts again from there and reads the taps again. The bench derives the
+    skew of each phase at the line that the case names."""
+    phases = ((0.0, 0.0), (-0.20, 0.20))
+    case = Case("skew_range", skewed_link(1111, skew_x=phases[0][0], skew_y=phases[0][1]))
+    start(case)
+    case.phase_taps = []
+    case.phase_trajectories = []
+    case.phase_lines = []
+    origin = 0
+    for phase, true_skew in enumerate(phases):
+        if phase:
+            # the enable is written where no update is in progress
+            case.until(case.at(origin, 4))
+            case.link.x.skew, case.link.y.skew = true_skew
+        case.write(ADDR_CONTROL, ADAPT_ENABLE)
+        trajectory = []
+        for window in range(origin + 4, origin + 194, 8):
+            case.until(case.at(window, 8))
+            trajectory += [case.read(ADDR_TAP_X), case.read(ADDR_TAP_X + 2),
+                           case.read(ADDR_TAP_Y), case.read(ADDR_TAP_Y + 2)]
+        case.until(case.at(origin + 199, 4))
+        case.write(ADDR_CONTROL, 0)
+        case.until(case.at(origin + 201, 0))
+        case.phase_taps.append(case.read_taps())
+        case.phase_trajectories.append(trajectory)
+        # every answer of the tap reads has left the block by this line
+        case.until(case.at(origin + 201, 40))
+        case.phase_lines.append(case.now)
+        origin += 202
+    case.read(ADDR_UPDATES)
+    case.data(60)
+    first, last = phases
+    case.settings = [f"mid_line={case.phase_lines[0]}",
+                     f"mid_skew_x_milli={round(1000 * first[0])}",
+                     f"mid_skew_y_milli={round(1000 * first[1])}",
+                     f"skew_x_milli={round(1000 * last[0])}",
+                     f"skew_y_milli={round(1000 * last[1])}",
+                     f"skew_tolerance_milli={SKEW_TOLERANCE_MILLI}"]
+    case.phases = phases
+    return case
+
+
+def check_skew_range(case):
+    figures = {}
+    for name, true_skew, taps, trajectory in zip(("mid", "last"), case.phases, case.phase_taps,
+                                                 case.phase_trajectories):
+        tap_x, tap_y = case.tap_values(taps)
+        readout = (model.skew_readout(tap_x), model.skew_readout(tap_y))
+        for polarization in range(2):
+            assert abs(readout[polarization] - true_skew[polarization]) <= SKEW_TOLERANCE_MILLI / 1000, \
+                (name, readout)
+        outer = []
+        for cycles in zip(*[iter(trajectory)] * 4):
+            values = [model.signed(case.read_value(cycle), 32) for cycle in cycles]
+            outer.append((values[0] - values[1], values[2] - values[3]))
+        # settled as in the skew run: the last quarter keeps within three LSBs and no trend
+        quarter = len(outer) // 4
+        last = outer[-quarter:]
+        before = outer[-2 * quarter:-quarter]
+        for polarization in range(2):
+            spread = [point[polarization] for point in last]
+            assert max(spread) - min(spread) <= 3, (name, polarization, spread)
+            trend = (sum(spread) - sum(point[polarization] for point in before)) / quarter
+            assert abs(trend) <= 1.0, (name, polarization, trend)
+        figures[f"{name}_taps_x"] = tap_x
+        figures[f"{name}_taps_y"] = tap_y
+        figures[f"{name}_true_skew"] = true_skew
+        figures[f"{name}_readout"] = (round(readout[0], 4), round(readout[1], 4))
+    figures["mid_line"] = case.phase_lines[0]
+    return figures
+
+
 def check_ports(case):
     """Rules of the interface that hold in every case, checked against the model's outputs."""
     rst_n = [line[0] for line in case.lines]
@@ -1059,6 +1135,7 @@ CASES = {
     "identity": (identity, check_identity),
     "cross": (cross, check_cross),
     "skew": (skew, check_skew),
+    "skew_range": (skew_range, check_skew_range),
 }
 
 
