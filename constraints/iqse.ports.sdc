@@ -1,7 +1,14 @@
 # iqse port budgets, both modes (ps, fF)
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The clock port gets a driving cell too, except while the hand-off timing
+# models are written: write_timing_model would count that buffer into every
+# arc, where the chip's own clock tree drives the port.
+if {![info exists ::writing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

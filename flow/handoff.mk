@@ -8,8 +8,21 @@ HANDOFF_TOP := $(addprefix $(HT)/iqse.,gds lef SS.lib FF.lib TT.lib v spef func.
 
 .PHONY: handoff check-handoff
 
-handoff: $(HANDOFF)/MANIFEST.txt
+handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF)/model_vs_flat.rpt
 	tclsh scripts/check_handoff.tcl
+
+# The top's timing model against flat timing at its ports, SS and FF: a
+# record of the differences, which judges nothing (scripts/model_vs_flat.tcl)
+MODEL_TABLES := $(HANDOFF)/model_vs_flat
+$(HANDOFF)/model_vs_flat.rpt: $(HT)/iqse.SS.lib $(HT)/iqse.FF.lib $(T)/6_final.odb $(P)/6_final.odb \
+		scripts/model_vs_flat.tcl scripts/model_vs_flat.py
+	@mkdir -p $(MODEL_TABLES)
+	@set -e; for session in flat model; do for corner in SS FF; do \
+		SESSION=$$session CORNER=$$corner OUT=$(MODEL_TABLES)/$${session}_$$corner.txt \
+			sta -no_init -exit scripts/model_vs_flat.tcl > $(MODEL_TABLES)/$${session}_$$corner.log 2>&1 \
+			|| { tail -5 $(MODEL_TABLES)/$${session}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/model_vs_flat.py $(MODEL_TABLES) $@
 
 # The views that are there, without building any
 check-handoff:
@@ -77,8 +90,8 @@ Timing models. The SS, FF and TT models are estimates, because the SRAMs
 have a typical Liberty view only, which every corner uses (derated by 10%
 in the SDC). The models list VDD and VSS as plain input pins of zero
 capacitance, not as pg_pin. The partition's models are written without a
-driving cell on the clock ports. The top's SDC drives every input, clk
-included, through a BUFx2, and the top's models are written with it.
+driving cell on the clock ports, and so are the top's on clk: the chip's
+clock tree drives it. Both levels' data inputs are driven through a BUFx2.
 
 Netlists. The top's netlist instantiates module iqse_partition four times,
 and the partition's netlist defines it, so the two are read together for

@@ -29,7 +29,7 @@ if {[info exists mode]} {
     write_sdc -no_timestamp $handoff_dir/$design.$mode.sdc
 } else {
     # timing model
-    # The partition's SDC leaves the clock ports undriven while views are
+    # Both levels' SDC leave the clock ports undriven while views are
     # written, so that the model holds no assumed clock buffer.
     set ::writing_views 1
     read_sdc $sdc
