@@ -31,8 +31,68 @@ Timing at the boundary
    * - ``scan_*``
      - 18% of the period after ``clk`` in both modes (206 ps at 875 MHz, 1.8 ns in scan shift at 10 ns), ``scan_en`` static in functional operation
 
+In scan shift (``scan_en`` high, ``clk`` at 10 ns) the ``rx_*`` and
+``rst_n`` inputs keep 460 ps and the ``fec_*`` outputs 520 ps, and the
+``scan_*`` ports have 1.75 ns. Every budget is measured from the mean clock
+arrival at the block's own registers, so the chip's tree must bring ``clk``
+to the block's pin earlier by the block's insertion delay (below).
+
 ``clk`` enters at the north centre. ``clk_adapt`` is made inside the block
 and never leaves it. There is no asynchronous input.
+
+Clock pin
+---------
+
+The chip's tree ends at the one ``clk`` pin. Inside the block the top's tree
+and each partition's own tree add the insertion delay, measured from the
+pin to the registers by the flat timing check on the final netlists and
+parasitics of both levels (route-top-8, ``make check-flat``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers
+     - ``clk_adapt`` registers
+   * - SS
+     - 544.9 to 616.8 ps
+     - 576.5 to 706.4 ps
+   * - FF
+     - 336.8 to 362.7 ps
+     - 336.9 to 445.2 ps
+
+The top's timing models carry the clock tree path of the top's registers
+alone (``min_clock_tree_path`` and ``max_clock_tree_path`` of 381.8 and
+614.3 ps at SS, 236.7 and 361.5 ps at FF): the partitions' own trees are
+inside their setup, hold and clock-to-output arcs.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered twice at
+the north centre and once more in each partition. It must be held low for at
+least 6 cycles with ``clk`` running; ``rx_valid`` may keep toggling. The
+first accepted input cycle after reset, c0, is the third cycle after the
+first one with ``rst_n`` high, and a packet in c0 is answered in c0+8.
+``fec_valid`` is low from the fourth cycle after ``rst_n`` falls until the
+output of c0. The taps start at identity and the log's write pointer at 0.
+The interface page (Reset at the ports) gives the cycle-by-cycle rules.
+
+Scan
+----
+
+``scan_en`` high shifts every chain and opens every clock gate, so
+``clk_adapt`` equals ``clk``; ``scan_en`` must be held low in functional
+operation. There are 36 chains: ``scan_in[8p+7:8p]`` and
+``scan_out[8p+7:8p]`` are the 8 chains of ``u_part<p>`` (5 on ``clk`` of
+about 475 flops and 3 on ``clk_adapt`` of about 367), and bits 32 to 35 are
+the top's 4 chains (2 of 498 flops on ``clk``, 2 of about 317 on
+``clk_adapt``). Every flop is a scan flop with only QN, so a chain with an
+odd number of flops passes its pattern inverted. The flow writes each
+chain's clock, length and ends to ``scan_chains.rpt`` beside each level's
+database, and
+``make check-scan`` shifts a pattern through every chain of the routed
+netlists. No pattern set (ATPG) has been made.
 
 Configuration
 -------------
@@ -53,8 +113,31 @@ assumes that the chip's grid lands on the block's M9 straps at points on a
 which gives two rows of feed points per rail across the strip. The top's
 drop is judged with exactly those points as sources: on every M9 strap, 20 um
 above and below the strip's middle line, with the VDD straps 40 um apart and
-each VSS strap 20 um from its VDD neighbours. A sparser bump plan needs the
-drop analysis to be repeated.
+each VSS strap 20 um from its VDD neighbours. With those points the top's
+sign-off reads 1.70% on VDD and 2.26% on VSS (route-top-8), and each
+partition 0.29%. Because M9 is thin, the drop grows with the distance from a
+strap point to the nearest feed point: a sparser bump plan, or bumps that
+land off the straps, needs the drop analysis to be repeated with the chip's
+own points as sources (``[power] sources`` of the top's sign-off
+configuration, written by ``scripts/feed_points.tcl``), and may leave less
+than the 0.5% that the specification's 3% budget keeps in hand.
+
+At the workload run's activity and the typical corner the top's sign-off
+reports 128.45 mW for the whole block and the partition's 28.8 mW for each
+copy (route-top-8 and the partition's clean sign-off). The SRAMs count as
+1.2 mW per 128x64 and 1.5 mW per 256x64, the specification's estimates.
+
+SRAM views
+----------
+
+The eight ``fakeregfile_128x64`` (two in each partition) and the two
+``fakeram_256x64`` (the log, in the top) come from the kit as LEF abstracts,
+typical Liberty and behavioural models. They have no layout, so their cells
+are empty in the GDS, and no slow or fast Liberty, so every corner uses the
+typical view with a 10% derate on their cell delays. Timing through them
+and the block's timing models are therefore estimates until real SRAMs with
+corner views replace them; the replacements must keep the pins, the sides
+and the read latency of one cycle.
 
 Clocks between the levels
 -------------------------

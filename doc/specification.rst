@@ -803,7 +803,12 @@ is
 
 The estimate is first-order and reads slightly low. For skews up to 0.2
 symbol at the bench's noise it must lie within 0.03 symbol of the applied
-skew, which is the tolerance that the skew run states.
+skew, which is the tolerance that the skew runs state. The bench's skew run
+applies +0.150 to X and -0.100 to Y. The skew_range run adapts with no skew
+and reads the taps, then applies -0.200 to X and +0.200 to Y, adapts from
+there and reads them again, so that the readout is judged at zero and at the
+far end of each sign. Each run's tap answers are compared bit for bit with
+the reference model.
 
 Bench figures
 -------------
