@@ -13,19 +13,14 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 
 ![iqse routed](runs/iqse_routed.png)
 
-The block is **not signed off** yet. A clean `make signoff` from a fresh
-clone of commit 54a8843 (runs/clean_signoff.rst, 2 h 20 min) gave SIGNOFF
-PASS at both levels and passed every own check but flat timing, which failed
-hold by 4.8 ps at FF inside two partitions. The cause was the top's clock
-tree, which left each partition's `clk_adapt` pin up to 19 ps ahead of its
-`clk` pin, where the partition was signed off with the two pins together.
-The top's ECO stage now brings the two pins together, and route-top-8 (that
-stage on the clean run's routed top) passes flat timing with hold +5.1 ps at
-FF (runs/flat_timing_route-top-8.txt) and gives SIGNOFF PASS at the top on all 30 checks
-(runs/iqse_signoff.txt), with the flow files of commit 0f88148 and the
-design of 54a8843. A clean `make signoff` with the ECO stage has not
-been run, so the open item stays in `signoff/pending`, beside the cell
-count.
+**Sign-off.** A clean `make signoff` from a fresh clone of commit e083ed5
+(runs/clean_signoff_e083ed5.rst, 2 h 20 min) gave SIGNOFF PASS at both
+levels, and every own check passed: flat timing in both modes at SS and FF,
+scan shift, four-state, Vt and floorplan. One target of the statement is
+missed and is not a sign-off check: the block has 243,127 placed cells
+against about 117,000 (`signoff/pending`, and the specification's planned
+size). The block therefore meets every sign-off limit but not its size
+target.
 
 **RTL freeze**: the RTL is frozen at commit 3659ed8, its last change. From
 then on an RTL change needs a reason from a report, a review or a failing
@@ -41,9 +36,9 @@ rest on the SRAMs' typical-only views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF); top: setup +17.9 ps (SS), hold +8.7 ps (FF) | partition sign-off (clean run); route-top-8 sign-off |
-| flat timing, both levels | met in both modes at SS and FF | setup +17.9 ps (SS); hold +31.9 ps (SS), +5.1 ps (FF); the clean run at 54a8843 had -4.8 ps (FF) | route-top-8, `make check-flat` |
-| skew between the levels | partition registers within 20 ps of the top's at FF | -9.1 to +14.6 ps on both clocks | route-top-8, `make check-flat` |
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF); top: setup +17.9 ps (SS), hold +8.7 ps (FF) | clean run at e083ed5, sign-off of both levels |
+| flat timing, both levels | met in both modes at SS and FF | setup +17.9 ps (SS); hold +31.9 ps (SS), +5.1 ps (FF) | clean run at e083ed5, `make check-flat` |
+| skew between the levels | partition registers within 20 ps of the top's at FF | -9.1 to +14.6 ps on both clocks | clean run at e083ed5, `make check-flat` |
 | placed cells | about 117,000 | 4 x 56,298 + 17,935 = 243,127 after routing (taps and fill not counted); planned size and its causes in the specification (Floorplan) | route-2, route-top-8, runs/unit_sizes.rst |
 | SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | placement |
 | SLVT instances | 0 | 0 in every netlist and database | `make check-vt` |
@@ -57,7 +52,7 @@ rest on the SRAMs' typical-only views are estimates.
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100% | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | clean run at 54a8843: SIGNOFF PASS at both levels, flat timing failed; route-top-8: SIGNOFF PASS at the top and flat timing passes, not yet from a clean run | runs/clean_signoff.rst, runs/iqse_signoff.txt |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels, every own check passed | runs/clean_signoff_e083ed5.rst |
 
 The placed cell count is about twice the estimate. The unit sizes record
 (runs/unit_sizes.rst) breaks the frozen RTL down by unit beside what each
@@ -116,9 +111,8 @@ project's own checks, and fails if any of them fails:
 | Vt | `make check-vt` | no SLVT cell in any netlist or database |
 | floorplan | `make check-floorplan` | utilization at start, keep-outs, pin sides and order, macro orientation, chains, layers |
 
-A full `make signoff` from a clean clone of commit 54a8843 took 2 h 20 min
-(runs/clean_signoff.rst). The ECO stage's pin alignment came after it and
-was run on that run's routed top (route-top-8), not in a clean run.
+A full `make signoff` from a clean clone of commit e083ed5 took 2 h 20 min
+(runs/clean_signoff_e083ed5.rst).
 
     make handoff
 
