@@ -165,3 +165,35 @@ budgets as plain numbers. The timing models are estimates, because the SRAMs
 have typical views only. The manifest's notes list what the views lack, for
 example the supply pins, which the timing models carry as plain pins, and
 the top's abstract, which obstructs M8 and M9 over the whole core.
+
+Timing models against flat timing
+---------------------------------
+
+``make handoff`` also compares the top's timing models with flat timing at
+every port, with zero external delay against ``clk`` at the pin
+(``build/handoff/model_vs_flat.rpt``; run record "Timing model of the top
+against flat timing"). The models are optimistic: for single bits they
+promise up to 110 ps more setup slack and 357 ps more hold slack than flat
+timing at SS, and 71 and 186 ps at FF. Most of the setup difference is the
+5% derate, which ``write_timing_model`` leaves out of the arcs. Use the
+models for planning, and sign off the chip's boundary with flat timing or
+with those margins.
+
+Open items
+----------
+
+* The placed cell count is 243,127 against the statement's estimate of
+  about 117,000 (``signoff/pending``; specification, Planned size). Mapping
+  with the clock period in ABC shrinks a partition to 43,002 routed cells,
+  but also shrinks the outline that was fixed at RTL freeze (run record
+  "ABC mapping with the clock period").
+* The SRAMs are the kit's stand-ins with typical views only, so the timing
+  through them and the timing models are estimates.
+* The timing models are optimistic against flat timing (above).
+* No ATPG pattern set has been made; the chains are only flushed in
+  simulation.
+* Four mutants of the sign-off's draw survive the benches, one of the top
+  and three of the partition (run record "Surviving mutants"): two window
+  SRAM address bits and two reset values. By reasoning from the RTL none of
+  them can change an output at the ports, but no tool proved it.
+

@@ -1,0 +1,125 @@
+Timing model of the top against flat timing
+===========================================
+
+What was run
+------------
+
+``make handoff`` writes the top's timing models (``write_timing_model``, one
+corner a session, ``clk`` undriven) and then compares them with flat timing
+at every port (``scripts/model_vs_flat.tcl`` and ``scripts/model_vs_flat.py``,
+``build/handoff/model_vs_flat.rpt``). Each data port gets a zero external
+delay against ``clk`` at the pin, so its slack is what the block leaves to
+the chip. The flat session reads both levels' final netlists and parasitics
+with the functional SDC (propagated clocks, 5% derates, 35/8 ps
+uncertainty); the model session reads the model with the clock propagated
+from its pin and the same uncertainty. Both drive the data inputs through a
+BUFx2, load the outputs with 5 fF and leave ``clk`` undriven.
+
+The tables below come from the routed databases of route-top-8, whose
+netlists the clean runs at e083ed5 and e1eca8b rebuilt unchanged, with the
+hand-off scripts of commit e1eca8b, run in the working build. The release
+run's own report is compared with them in the release record.
+
+Model against flat timing
+-------------------------
+
+"diff max" is the largest difference of any bit of the group, model less
+flat; a positive figure means the model promises more slack than flat
+timing finds.
+
+::
+
+    # iqse port slack: hand-off timing model against flat timing (ps)
+    # zero external delay against clk at the port; model - flat > 0 where the model is optimistic
+    corner group          kind   bits  setup flat    model diff max   hold flat    model diff max
+    SS     rst_n          input     1      1444.7   1480.2    +35.5      -468.9   -426.2    +42.7
+    SS     rx_overhead    input     1      1181.5   1228.8    +47.3      -480.2   -436.9    +43.3
+    SS     rx_valid       input     1      1143.7   1201.9    +58.2      -480.9   -438.4    +42.5
+    SS     rx_x           input   120      1182.8   1240.4   +101.2      -483.9   -444.1    +50.4
+    SS     rx_y           input   120      1152.8   1259.2   +109.8      -501.7   -462.0    +49.6
+    SS     fec_overhead   output    1       172.5    210.4    +37.9       808.3    888.7    +80.4
+    SS     fec_valid      output    1       339.6    369.8    +30.2       667.3    729.6    +62.3
+    SS     fec_x_dec      output   32        99.5    140.3    +40.8       697.4    762.5   +205.2
+    SS     fec_x_soft     output  128       -39.8      8.5    +48.3       622.2    681.4   +356.7
+    SS     fec_y_dec      output   32       191.7    229.0    +37.3       674.7    737.8   +139.2
+    SS     fec_y_soft     output  128        44.0     88.3    +44.3       614.7    671.7   +304.4
+    FF     rst_n          input     1      1335.0   1354.9    +19.9      -303.6   -279.5    +24.1
+    FF     rx_overhead    input     1      1187.7   1219.7    +32.0      -304.6   -280.4    +24.2
+    FF     rx_valid       input     1      1157.4   1195.9    +38.5      -307.0   -282.8    +24.2
+    FF     rx_x           input   120      1156.3   1193.9    +63.5      -313.4   -291.6    +28.8
+    FF     rx_y           input   120      1121.7   1192.5    +70.8      -320.2   -294.6    +28.6
+    FF     fec_overhead   output    1       582.8    604.4    +21.6       452.8    494.9    +42.1
+    FF     fec_valid      output    1       668.7    686.3    +17.6       380.4    413.4    +33.0
+    FF     fec_x_dec      output   32       534.3    556.2    +23.7       415.9    454.3    +97.5
+    FF     fec_x_soft     output  128       478.0    504.7    +26.7       375.5    410.8   +185.6
+    FF     fec_y_dec      output   32       589.1    608.8    +21.4       401.8    439.0    +74.1
+    FF     fec_y_soft     output  128       524.8    549.3    +24.5       371.8    406.0   +150.8
+
+The model is optimistic at every port group. For each group's worst bit it
+promises 30 to 106 ps more setup slack and 40 to 80 ps more hold slack at
+SS, and 18 to 71 ps and 22 to 42 ps at FF. For single bits the differences
+reach 110 ps in setup and 357 ps in hold at SS, 71 and 186 ps at FF.
+
+Cause: the model holds no derate
+--------------------------------
+
+The same comparison with the flat session's derates removed
+(``unset_timing_derate`` after the SDC, a one-off copy of the script, not
+committed):
+
+::
+
+    # iqse port slack: hand-off timing model against flat timing (ps)
+    # zero external delay against clk at the port; model - flat > 0 where the model is optimistic
+    corner group          kind   bits  setup flat    model diff max   hold flat    model diff max
+    SS     rst_n          input     1      1483.9   1480.2     -3.7      -430.4   -426.2     +4.2
+    SS     rx_overhead    input     1      1228.2   1228.8     +0.6      -441.8   -436.9     +4.9
+    SS     rx_valid       input     1      1192.2   1201.9     +9.7      -441.7   -438.4     +3.3
+    SS     rx_x           input   120      1232.1   1240.4    +56.0      -447.4   -444.1    -44.9
+    SS     rx_y           input   120      1204.5   1259.2    +63.2      -464.5   -462.0    -50.2
+    SS     fec_overhead   output    1       217.0    210.4     -6.6       851.3    888.7    +37.4
+    SS     fec_valid      output    1       376.2    369.8     -6.4       702.9    729.6    +26.7
+    SS     fec_x_dec      output   32       147.5    140.3    -10.7       734.5    762.5   +165.4
+    SS     fec_x_soft     output  128        14.8      8.5    -10.2       655.4    681.4   +319.5
+    SS     fec_y_dec      output   32       235.3    229.0    -10.4       710.6    737.8   +100.9
+    SS     fec_y_soft     output  128        94.6     88.3    -10.3       647.5    671.7   +268.1
+    FF     rst_n          input     1      1356.9   1354.9     -2.0      -281.4   -279.5     +1.9
+    FF     rx_overhead    input     1      1216.4   1219.7     +3.3      -282.8   -280.4     +2.4
+    FF     rx_valid       input     1      1187.4   1195.9     +8.5      -284.5   -282.8     +1.7
+    FF     rx_x           input   120      1185.7   1193.9    +35.0      -292.0   -291.6    -29.7
+    FF     rx_y           input   120      1153.2   1192.5    +39.3      -298.9   -294.6    -31.9
+    FF     fec_overhead   output    1       607.8    604.4     -3.4       477.1    494.9    +17.8
+    FF     fec_valid      output    1       689.6    686.3     -3.3       400.9    413.4    +12.5
+    FF     fec_x_dec      output   32       561.6    556.2     -5.4       438.2    454.3    +74.6
+    FF     fec_x_soft     output  128       508.0    504.7     -5.3       395.7    410.8   +164.1
+    FF     fec_y_dec      output   32       613.8    608.8     -5.4       423.3    439.0    +52.1
+    FF     fec_y_soft     output  128       552.6    549.3     -5.3       391.8    406.0   +129.8
+
+Without derates the inputs that reach only the top's own registers
+(``rst_n``, ``rx_valid``, ``rx_overhead``) agree within 10 ps in setup and
+5 ps in hold at SS, and within 9 and 3 ps at FF, so ``write_timing_model``
+writes the arcs without the 5% derate that the SDC applies. The outputs'
+setup then agrees within 11 ps at both corners. What remains is in hold at
+the outputs, 27 to 37 ps for ``fec_valid`` and ``fec_overhead`` at SS, and
+in the buses, which pass through the partitions: up to 63 ps in setup on
+single ``rx_y`` bits and up to 320 ps in hold on single ``fec_*_soft`` bits,
+where the model's fastest clock-to-output of a bit is longer than flat
+timing's. The cause of these was not traced.
+
+What it means for the chip
+--------------------------
+
+The timing models are for planning. The chip's boundary paths should be
+signed off with flat timing (both levels' netlists and SPEF, as
+``make check-flat`` reads them), or with the model and margins of at least
+the single-bit differences above: 110 ps of setup and 357 ps of hold at SS,
+71 ps and 186 ps at FF. The models are estimates in any case, because the SRAMs have
+typical views only.
+
+Not checked
+-----------
+
+Whether a derate applied to the model's cell in the chip's session
+(``set_timing_derate`` on the model's library cell) closes the difference
+was not tried. The partition's models were not compared with the
+partition's own flat timing. The shift mode was not compared.
