@@ -585,6 +585,9 @@ die area is a goal of the top's sign-off.
      - 576.288 x 117.180 um (4.92:1), 67,529 um2
      -
 
+After routing (release run), a partition holds 56,298 cells, taps and fill
+not counted, which take 56.3% of its core, and the top holds 17,935 cells.
+
 Planned size
 ~~~~~~~~~~~~
 
@@ -638,8 +641,13 @@ units of one partition are these.
 
 Three causes account for the difference. The synthesis script maps each
 cone for its own fastest delay, because its ABC map step is not given the
-clock period; with the period in the map step the partition synthesizes to
-about 43,500 cells before placement, a figure not yet placed or routed. The
+clock period. With the period written into the map step and without the
+Kogge-Stone adder map, the partition synthesizes to 40,853 cells and routes
+to 43,002 with every sign-off limit met, and the block to 187,455 placed
+cells. The partition then comes out about 17% smaller than the outline fixed
+at freeze, and the top missed setup by 2 ps in that one run (run record "ABC
+mapping with the clock period"), so the frozen outline keeps the flow's
+mapping. The
 rotators and filters keep exact full-width sums, and the loop's pipeline
 registers are fixed by the 16-cycle latency. Twelve of the block's 32
 rotators recompute symbols that a neighbouring partition also rotates,
@@ -699,7 +707,7 @@ registers. At FF the two levels must be within 20 ps of each other, which
 is what the partition's hold budgets assume (a top register's fastest
 clock-to-output of about 37 ps less 20 ps gives the 15 ps minimum input
 delay), and the flat timing script holds each partition's mean to it. At SS
-the partition's registers arrive up to 42 ps before the top's (route-top-6),
+the partition's registers arrive up to 42.5 ps before the top's (release run),
 because the branches to the partitions are mostly wire and the top's tree
 mostly cells, and the two scale differently between the corners. That skew
 shortens the top's share of every path into a partition and lengthens its
@@ -708,7 +716,7 @@ The top's own sign-off covers it instead, because it times each boundary
 path on the partition's timing model, which holds the partition's insertion
 delay behind its clock pins, with the real arrival of the top's clock at
 those pins. Setup met at SS in the top's sign-off and in flat timing
-(+17.9 ps, route-top-8) is therefore the check that the budgets cover the
+(+17.9 ps, release run) is therefore the check that the budgets cover the
 SS skew.
 
 Between its own two clocks the partition is signed off with its ``clk`` and
@@ -721,6 +729,31 @@ partitions' register means with its own, which leaves ``clk_adapt`` up to
 is about 15 ps deeper than its ``clk_adapt`` tree. The top's ECO stage
 therefore delays the earlier pin of each partition by whole buffer stages
 until the two pins meet, the slow corner counting half.
+
+Clock tree
+~~~~~~~~~~
+
+Each partition has its own tree behind its ``clk`` and ``clk_adapt`` pins,
+and the top's tree drives those pins, its own registers and the log SRAMs.
+The ECO stage then adds one BUFx4 ahead of the earlier pin of ``u_part0``,
+``u_part1`` and ``u_part3``. From the ``clk`` port to the registers, with
+both levels' extracted parasitics (flat timing, release run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers
+     - ``clk_adapt`` registers
+     - partitions' register means from the top's
+   * - SS
+     - 544.9 to 616.8 ps, skew 71.9 ps
+     - 576.5 to 706.4 ps, skew 129.9 ps
+     - -42.5 to +28.0 ps (reported)
+   * - FF
+     - 336.8 to 362.7 ps, skew 25.9 ps
+     - 336.9 to 445.2 ps, skew 108.3 ps
+     - -9.1 to +14.6 ps (at most 20)
 
 Reset
 -----
@@ -776,6 +809,29 @@ high, since every write is a whole word. Both macros have a typical Liberty
 view only, so they carry a 10% derate, and figures that rest on them are
 estimates. Their power is taken as 1.2 mW and 1.5 mW. Their inputs need 50 ps
 of hold at every corner.
+
+Power
+-----
+
+Each partition has M1 and M2 rails and M5 straps, which also cross its
+regfiles' M4 supply pins. The top adds M5 straps of its own, M8 straps over
+the whole strip joined to the partitions' M5 straps and to its own, and M9
+fingers, VSS centred 20 um before VDD on a 40 um pitch, which are the chip's
+landing. The top's drop is judged from feed points on the M9 fingers, two
+rows per rail, as the integration notes describe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (release run)
+     - partition
+     - top
+   * - static drop, VDD and VSS
+     - 0.22% and 0.29% (at most 0.5%)
+     - 1.70% and 2.26% (at most 2.5%)
+   * - power, typical corner, workload activity
+     - 28.8 mW
+     - 128.4 mW
 
 Scan
 ----

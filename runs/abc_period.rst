@@ -8,8 +8,9 @@ The unit sizes record found that the ABC map step of the synthesis is never
 given the clock period, and that with it the partition synthesizes to about
 43,500 cells. This run takes that finding through placement, routing and
 sign-off, on a branch of commit e083ed5 (``abc-period``, not merged), in a
-build of its own with the flow's pinned 8 threads. It changes two settings
-and nothing else:
+build of its own with the flow's pinned 8 threads (branch commit 1e4cbcf,
+whose ECO change is described under Top). Its synthesis changes two
+settings and nothing else:
 
 * ``flow/abc.script``: ``map -D 1142.8 -B 0.9`` in place of ``map -B 0.9``.
 * ``flow/settings.tcl``: ``synth_args`` without the Kogge-Stone adder map
