@@ -1,6 +1,10 @@
 name,figure,value
 iqse,bench_cycles,12000
 iqse,bench_loop_latency_cycles,16
+iqse,bench_skew_range_mid_x_milli,2
+iqse,bench_skew_range_mid_y_milli,0
+iqse,bench_skew_range_x_milli,-186
+iqse,bench_skew_range_y_milli,183
 iqse,bench_skew_x_milli,137
 iqse,bench_skew_y_milli,-93
 iqse,bench_symbols_per_cycle,16
