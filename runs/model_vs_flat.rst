@@ -17,8 +17,9 @@ BUFx2, load the outputs with 5 fF and leave ``clk`` undriven.
 
 The tables below come from the routed databases of route-top-8, whose
 netlists the clean runs at e083ed5 and e1eca8b rebuilt unchanged, with the
-hand-off scripts of commit e1eca8b, run in the working build. The release
-run's own report is compared with them in the release record.
+hand-off scripts of commit e1eca8b, run in the working build. The clean
+run at e1eca8b wrote the same report, line for line, from its own
+``make handoff``.
 
 Model against flat timing
 -------------------------
