@@ -13,14 +13,21 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 
 ![iqse routed](runs/iqse_routed.png)
 
-**Sign-off.** A clean `make signoff` from a fresh clone of commit e083ed5
-(runs/clean_signoff_e083ed5.rst, 2 h 20 min) gave SIGNOFF PASS at both
-levels, and every own check passed: flat timing in both modes at SS and FF,
-scan shift, four-state, Vt and floorplan. One target of the statement is
-missed and is not a sign-off check: the block has 243,127 placed cells
-against about 117,000 (`signoff/pending`, and the specification's planned
-size). The block therefore meets every sign-off limit but not its size
-target.
+**Release 1.0** is commit 530266f (runs/release_1.0.rst). Its layout was
+built by a clean `make signoff` from an empty `build/` at e1eca8b, whose
+RTL, bench, constraints, flow and sign-off configurations 530266f keeps
+unchanged. That run passed every own check and the partition's sign-off,
+and the top's sign-off failed only its `record` check, on four new bench
+figures not yet in runs/signoff.csv. 530266f records them, and its own
+`make signoff`, on a copy of that build in which no flow stage had to
+rerun, gave SIGNOFF PASS at both levels with every own check passing, and
+`make handoff` built and loaded every hand-off view. A `make signoff` from
+an empty `build/` at 530266f itself has not been run. The block meets every
+sign-off limit. One target of the statement is missed, and it is not one
+that `signoff` checks: the block has 243,127 placed cells against about
+117,000 (`signoff/pending`; cause and best attempt in the specification,
+Planned size). The figures below are from the release runs unless a row
+names another.
 
 **RTL freeze**: the RTL is frozen at commit 3659ed8, its last change. From
 then on an RTL change needs a reason from a report, a review or a failing
@@ -36,30 +43,62 @@ rest on the SRAMs' typical-only views are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF); top: setup +17.9 ps (SS), hold +8.7 ps (FF) | clean run at e083ed5, sign-off of both levels |
-| flat timing, both levels | met in both modes at SS and FF | setup +17.9 ps (SS); hold +31.9 ps (SS), +5.1 ps (FF) | clean run at e083ed5, `make check-flat` |
-| skew between the levels | partition registers within 20 ps of the top's at FF | -9.1 to +14.6 ps on both clocks | clean run at e083ed5, `make check-flat` |
-| placed cells | about 117,000 | 4 x 56,298 + 17,935 = 243,127 after routing (taps and fill not counted); planned size and its causes in the specification (Floorplan) | route-2, route-top-8, runs/unit_sizes.rst |
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF); top: setup +17.9 ps (SS), hold +8.7 ps (FF) | release run, sign-off of both levels |
+| flat timing, both levels | met in both modes at SS and FF | setup +17.9 ps (SS); hold +31.9 ps (SS), +5.1 ps (FF) | release run, `make check-flat` |
+| skew between the levels | partition registers within 20 ps of the top's at FF | -9.1 to +14.6 ps on both clocks | release run, `make check-flat` |
+| placed cells | about 117,000 | **missed**: 4 x 56,298 + 17,935 = 243,127 after routing (taps and fill not counted); 187,455 with ABC mapping at the clock period, not released | release run; runs/unit_sizes.rst, runs/abc_period.rst |
 | SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | placement |
 | SLVT instances | 0 | 0 in every netlist and database | `make check-vt` |
 | symbols per cycle | 16 | 16 | `signoff`, bench, workload |
 | phase loop latency | at most 16 cycles | 16 | `signoff`, bench, loop_latency |
-| skew readout | within 0.03 symbol | 0.137 and -0.093 for 0.150 and -0.100 | `signoff`, bench, skew |
+| skew readout | within 0.03 symbol, for skews up to 0.2 | +0.137 and -0.093 for +0.150 and -0.100; +0.002 and 0.000 for 0; -0.186 and +0.183 for -0.200 and +0.200 | `signoff`, bench, skew and skew_range |
 | outline | strip about 5:1 | 576.288 x 117.180 um (4.92:1) | placement |
 | partition utilization | 53% at start | 53.4% at start, 56.3% routed | partition sign-off |
 | channels between partitions | at most 10 um | 5.2 um | floorplan |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.29%; top 1.70% VDD and 2.26% VSS, fed at 16 um bumps on a 40 um grid per rail | sign-off at both levels |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.22% VDD and 0.29% VSS; top 1.70% VDD and 2.26% VSS, fed at 16 um bumps on a 40 um grid per rail | sign-off at both levels |
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | `make check-scan` |
-| mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100% | `signoff`, mutants |
+| mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100%; the four survivors in runs/mutant_survivors.rst | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels, every own check passed | runs/clean_signoff_e083ed5.rst |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels, every own check passed | runs/release_1.0.rst |
 
 The placed cell count is about twice the estimate. The unit sizes record
 (runs/unit_sizes.rst) breaks the frozen RTL down by unit beside what each
 unit's arithmetic needs. Most of the difference is the exact full-width
 arithmetic of the rotators and filters, and a synthesis script whose ABC
-map step is not given the clock period. With the period the partition
-synthesizes to about 43,500 cells, which has not been placed or routed.
+map step is not given the clock period. With the period, and without the
+Kogge-Stone adder map, a branch routed the block to 187,455 cells
+(runs/abc_period.rst); it is not in the release, because the partitions
+then come out 17% smaller than the outline fixed at RTL freeze, and its top
+missed setup by 2 ps.
+
+## Closed and open
+
+Closed in release 1.0: timing at both levels and across them at SS and FF,
+port budgets, slew and capacitance, the power grid and static drop, DRC,
+LVS as `signoff` runs it on ASAP7 (wires traced to the cells' pins, no
+device extraction), scan flush, four-state, Vt and the floorplan targets,
+the bench with bit-exact comparison against the reference model, the skew
+readout at zero and at both ends of the range, and the hand-off views
+(`make handoff`).
+
+Open:
+
+- placed cells, as above;
+- the SRAMs are the kit's stand-ins with typical views only, so timing
+  through them and the timing models are estimates;
+- the top's timing models are optimistic against flat timing, by up to
+  110 ps of setup and 357 ps of hold on single bits at SS
+  (runs/model_vs_flat.rst);
+- four mutants survive the benches; by reasoning from the RTL none of them
+  can change an output, but no tool proved it (runs/mutant_survivors.rst);
+- no ATPG pattern set has been made;
+- the lock check has nothing to compare in a clone away from the locked
+  copy, so it was not applicable in the release runs; in the working tree,
+  with the release's limits files, both levels' lock checks passed (2 of 2
+  each);
+- the ECO stage's detailed route can stop with DRT-1231 on a changed design
+  (seen on the ABC branch, which recovers by routing every net again); the
+  released design does not meet it.
 
 ## Layout of the repository
 
@@ -111,8 +150,9 @@ project's own checks, and fails if any of them fails:
 | Vt | `make check-vt` | no SLVT cell in any netlist or database |
 | floorplan | `make check-floorplan` | utilization at start, keep-outs, pin sides and order, macro orientation, chains, layers |
 
-A full `make signoff` from a clean clone of commit e083ed5 took 2 h 20 min
-(runs/clean_signoff_e083ed5.rst).
+A full `make signoff` from a clean clone took 2 h 20 min at commit e083ed5
+(runs/clean_signoff_e083ed5.rst) and 2 h 22 min at e1eca8b
+(runs/release_1.0.rst).
 
     make handoff
 
@@ -121,8 +161,11 @@ writes the hand-off views of both levels from the final databases into
 (estimates, because the SRAMs have typical views only), netlists with supply
 ports, SPEF and stand-alone SDC by mode, with a manifest of each file, its
 writer and the commit. It then loads every view as an integrator would
-(`make check-handoff`). The manifest's notes list what the views lack, for
-example supply pins as plain pins in the timing models.
+(`make check-handoff`), and compares the top's timing models with flat
+timing at every port at SS and FF (`build/handoff/model_vs_flat.rpt`, a
+record that judges nothing; runs/model_vs_flat.rst). The manifest's notes
+list what the views lack, for example supply pins as plain pins in the
+timing models.
 
     make unit-sizes
 
