@@ -160,7 +160,38 @@ views are estimates.
      - +8.7 (sign-off), +5.1 (flat)
      - 0
      - 0 router
+   * - abc-period
+     - iqse_partition
+     - branch: ABC map with the clock period, no Kogge-Stone map; GDS and sign-off (all but record)
+     - 43,002
+     - 5,495 (sign-off)
+     - +22.0 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0 router
+   * - abc-period
+     - iqse
+     - branch: on that partition, ECO routed again after DRT-1231; sign-off failed slack, ir, levels, record
+     - 15,447
+     - 1,990 (sign-off)
+     - -2.0 (sign-off)
+     - -2.0
+     - +4.8 (sign-off)
+     - 0
+     - 79 router, sign-off drc passed
+   * - release-1.0
+     - both
+     - clean run at e1eca8b (netlists of route-top-8) and sign-off rerun at 530266f: SIGNOFF PASS at both levels
+     - 56,298 and 17,935
+     - 6,723 and 2,220 (sign-off)
+     - +34.7 and +17.9 (sign-off)
+     - 0
+     - +10.1 and +8.7 (sign-off), +5.1 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
-placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst and unit_sizes.rst. Cell counts
-of the top are after detailed routing, without taps and fill.
+placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,
+clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst and
+release_1.0.rst. Cell counts of the top are after detailed routing, without taps and fill.

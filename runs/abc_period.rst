@@ -125,8 +125,9 @@ partitions and 1 on the fourth (1, 1, 0 and 1 in the flow's run). Its
 detailed route then stopped with DRT-1231 on a scan input
 (``u_tap_adapt.integrators[129]/SI``) whose net the ECO had not touched. The
 branch's ECO script catches that error, removes every signal net's wires,
-keeps the guides and routes again; the second route completed, in 16 min.
-That recovery is on the branch only.
+keeps the guides and routes again; the second route completed in 16 min,
+with 79 router violations left (spacing and shorts on M1 to M3), which the
+sign-off's DRC check then passed. That recovery is on the branch only.
 
 signoff failed four checks: ``slack`` (the -2.0 ps above), ``ir``, whose
 feed points in ``signoff/iqse.toml`` were written for the frozen outline and
