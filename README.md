@@ -59,7 +59,7 @@ rest on the SRAMs' typical-only views are estimates.
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100%; the four survivors in runs/mutant_survivors.rst | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels, every own check passed | runs/release_1.0.rst |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | at 530266f on the clean run's build: SIGNOFF PASS at both levels, every own check passed; the clean run at e1eca8b failed only the top's record check; no clean run at 530266f itself | runs/release_1.0.rst |
 
 The placed cell count is about twice the estimate. The unit sizes record
 (runs/unit_sizes.rst) breaks the frozen RTL down by unit beside what each
@@ -83,6 +83,9 @@ readout at zero and at both ends of the range, and the hand-off views
 
 Open:
 
+- a `make signoff` from an empty `build/` at the release commit itself (the
+  release's sign-off judged the clean run of e1eca8b, whose design files
+  are the same);
 - placed cells, as above;
 - the SRAMs are the kit's stand-ins with typical views only, so timing
   through them and the timing models are estimates;
