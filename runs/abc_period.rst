@@ -133,7 +133,16 @@ signoff failed four checks: ``slack`` (the -2.0 ps above), ``ir``, whose
 feed points in ``signoff/iqse.toml`` were written for the frozen outline and
 no longer lie on the smaller die's M9 fingers, ``levels``, because the
 partition's own report failed ``record``, and ``record``, on the smaller
-figures. Flat timing was not run on the branch.
+figures.
+
+Flat timing (``make check-flat`` on the branch) failed. Setup was -2.0 ps at
+SS on the same path, and hold +2.3 ps at FF, but the partitions' registers
+left the 20 ps between the levels at FF: ``clk_adapt`` of the partitions
+arrived 27.5 to 51.6 ps after the top's ``clk`` registers, and ``clk`` of
+``u_part0`` 20.2 ps after. The ECO stage's two BUFx4 stages ahead of the
+``clk_adapt`` pins overshoot on the smaller partition, whose own trees are
+shallower than the frozen one's. The ECO's alignment and the top's tree
+would both have to be redone for this partition.
 
 Why it is not in the release
 ----------------------------
@@ -153,8 +162,9 @@ It was not taken into release 1.0 for three reasons.
   outline instead would start each partition at about 46% utilization,
   below the 53% target. Either way a target that the statement fixes would
   move, which needs the outline reopened.
-* The top then needs its feed points written for the new die, and a
-  closure pass for the 2 ps setup miss.
+* The top then needs its feed points written for the new die, a closure
+  pass for the 2 ps setup miss, and a clock alignment that keeps the
+  partitions within 20 ps of the top at FF (flat timing above).
 * The ECO stage needs the DRT-1231 recovery of the branch.
 
 The block therefore keeps the flow's mapping, and placed_cells stays in
