@@ -645,9 +645,9 @@ clock period. With the period written into the map step and without the
 Kogge-Stone adder map, the partition synthesizes to 40,853 cells and routes
 to 43,002 with every sign-off limit met, and the block to 187,455 placed
 cells. The partition then comes out about 17% smaller than the outline fixed
-at freeze, and the top missed setup by 2 ps in that one run (run record "ABC
-mapping with the clock period"), so the frozen outline keeps the flow's
-mapping. The
+at freeze, and in that one run the top missed setup by 2 ps and the
+partitions left the 20 ps between the levels at FF (run record "ABC mapping
+with the clock period"), so the frozen outline keeps the flow's mapping. The
 rotators and filters keep exact full-width sums, and the loop's pipeline
 registers are fixed by the 16-cycle latency. Twelve of the block's 32
 rotators recompute symbols that a neighbouring partition also rotates,

@@ -68,8 +68,9 @@ arithmetic of the rotators and filters, and a synthesis script whose ABC
 map step is not given the clock period. With the period, and without the
 Kogge-Stone adder map, a branch routed the block to 187,455 cells
 (runs/abc_period.rst); it is not in the release, because the partitions
-then come out 17% smaller than the outline fixed at RTL freeze, and its top
-missed setup by 2 ps.
+then come out 17% smaller than the outline fixed at RTL freeze, its top
+missed setup by 2 ps, and its partitions left the 20 ps between the levels
+at FF.
 
 ## Closed and open
 
