@@ -174,10 +174,16 @@ every port, with zero external delay against ``clk`` at the pin
 (``build/handoff/model_vs_flat.rpt``; run record "Timing model of the top
 against flat timing"). The models are optimistic: for single bits they
 promise up to 110 ps more setup slack and 357 ps more hold slack than flat
-timing at SS, and 71 and 186 ps at FF. Most of the setup difference is the
-5% derate, which ``write_timing_model`` leaves out of the arcs. Use the
-models for planning, and sign off the chip's boundary with flat timing or
-with those margins.
+timing at SS, and 71 and 186 ps at FF. There are three causes.
+``write_timing_model`` leaves the 5% derate out of the arcs. A model has one
+clock-to-output arc a pin, taken from the longest path, so the outputs of
+symbols 3 and 4, whose answer multiplexer adds a short path from the
+partition beside the long one from the top's select register, are timed
+for hold with the long path. The partition's model gives its inputs scalar
+setup and hold constraints, so the slow transitions of the top's longest
+input wires are not seen. A 5% late derate on the model's cell delays
+covers the outputs' setup and nothing else. Use the models for planning,
+and sign off the chip's boundary with flat timing or with those margins.
 
 Open items
 ----------

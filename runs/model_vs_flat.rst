@@ -101,11 +101,70 @@ Without derates the inputs that reach only the top's own registers
 5 ps in hold at SS, and within 9 and 3 ps at FF, so ``write_timing_model``
 writes the arcs without the 5% derate that the SDC applies. The outputs'
 setup then agrees within 11 ps at both corners. What remains is in hold at
-the outputs, 27 to 37 ps for ``fec_valid`` and ``fec_overhead`` at SS, and
-in the buses, which pass through the partitions: up to 63 ps in setup on
-single ``rx_y`` bits and up to 320 ps in hold on single ``fec_*_soft`` bits,
-where the model's fastest clock-to-output of a bit is longer than flat
-timing's. The cause of these was not traced.
+the outputs and in setup on the buses that pass through the partitions.
+
+Cause: one arc a pin, and scalar constraints
+--------------------------------------------
+
+The rest was traced on single bits at SS with one-off copies of the
+script that add ``report_checks`` (not committed), on the same databases.
+
+Outputs, hold. A model has one clock-to-output arc a pin, and
+``write_timing_model`` gives it the longest path. ``fec_x_soft[58]``
+(symbol 3, behind the answer multiplexer) has two paths in flat timing:
+
+::
+
+    min  u_part1/out_x_soft[26]$_DFF_P_ -> fec_x_soft[58]   707.3 ps arrival, hold slack 699.3
+    max  fec_overhead$_SDFF_PP0_        -> fec_x_soft[58]  1145.7 ps arrival, setup slack -37.9
+
+The model times hold with the arc of the longest path and reports
+1,056.0 ps of hold slack, against 699.3 ps in flat timing. The outputs with the largest hold
+differences are the bits of symbols 3 and 4, whose multiplexer select comes
+from the top's ``fec_overhead`` register and whose data comes from a
+partition. A bit with one path (``fec_x_soft[10]``) differs by 59 ps,
+which is the derate.
+
+Inputs, setup. The partition's model, which the top's model is built on,
+gives each input pin a scalar setup and hold constraint, taken at the
+SDC's driving cell. It does not depend on the transition at the pin. The
+top's longest input wires arrive with slow transitions, and in flat timing
+the partition's first buffer then takes longer:
+
+::
+
+    rx_y[54] -> u_part2: input1969/Y (top) -> u_part2/hold5425/Y   247.8 ps in flat timing
+    rx_y[54] -> u_part2: input1969/Y (top) -> u_part2/in_y[6]      148.7 ps with the partition's model,
+                         then the pin's scalar setup constraint of -15.1 ps
+
+With the top's netlist and parasitics and the partitions' models (the
+session in which the top's own model is written) ``rx_y[54]`` has 1,308.0
+ps of setup slack, against 1,223.7 ps in flat timing and 1,333.5 ps in the
+top's model. A bit whose top wire is short (``rx_y[10]``, 1,297.9 against
+1,289.8 ps) differs by 8 ps.
+
+Derate on the model's cell
+--------------------------
+
+With ``set_timing_derate -late 1.05`` and ``-early 0.95`` on the model's
+cell delays and ``-late 1.05`` on its checks (one-off copy of the script,
+not committed):
+
+::
+
+    corner group          kind   bits  setup flat    model diff max   hold flat    model diff max
+    SS     rx_y           input   120      1152.8   1266.9   +121.3      -501.7   -462.0    +49.6
+    SS     fec_x_soft     output  128       -39.8    -46.5    -10.7       622.2    646.9   +303.5
+    SS     fec_valid      output    1       339.6    332.9     -6.7       667.3    692.7    +25.4
+    FF     rx_y           input   120      1121.7   1196.8    +75.1      -320.2   -294.6    +28.6
+    FF     fec_x_soft     output  128       478.0    474.6     -5.5       375.5    389.9   +155.9
+
+The derate makes every output's setup 4 to 11 ps pessimistic, so it is
+the right correction for the outputs' setup. It makes the inputs' setup
+worse, by 4 to 19 ps, because an input's setup constraint is negative (the
+clock insertion is longer than the data path) and a late derate makes it
+more negative. It cannot help hold at the outputs, where the arc is the
+wrong path.
 
 What it means for the chip
 --------------------------
@@ -114,13 +173,15 @@ The timing models are for planning. The chip's boundary paths should be
 signed off with flat timing (both levels' netlists and SPEF, as
 ``make check-flat`` reads them), or with the model and margins of at least
 the single-bit differences above: 110 ps of setup and 357 ps of hold at SS,
-71 ps and 186 ps at FF. The models are estimates in any case, because the SRAMs have
-typical views only.
+71 ps and 186 ps at FF. A 5% late derate on the model's cell delays covers
+the outputs' setup, but not the inputs' setup or the outputs' hold. The
+models are estimates in any case, because the SRAMs have typical views
+only.
 
 Not checked
 -----------
 
-Whether a derate applied to the model's cell in the chip's session
-(``set_timing_derate`` on the model's library cell) closes the difference
-was not tried. The partition's models were not compared with the
-partition's own flat timing. The shift mode was not compared.
+The partition's models were not compared with the partition's own flat
+timing. The shift mode was not compared. The input-slew effect was traced
+on ``rx_y[54]`` and ``rx_y[10]`` alone, and the hold path on
+``fec_x_soft[58]`` and ``fec_x_soft[10]`` alone.

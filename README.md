@@ -91,8 +91,9 @@ Open:
 - the SRAMs are the kit's stand-ins with typical views only, so timing
   through them and the timing models are estimates;
 - the top's timing models are optimistic against flat timing, by up to
-  110 ps of setup and 357 ps of hold on single bits at SS
-  (runs/model_vs_flat.rst);
+  110 ps of setup and 357 ps of hold on single bits at SS; the causes are
+  the derate, one arc an output pin taken from the longest path, and
+  input constraints that ignore the transition (runs/model_vs_flat.rst);
 - four mutants survive the benches; by reasoning from the RTL none of them
   can change an output, but no tool proved it (runs/mutant_survivors.rst);
 - no ATPG pattern set has been made;
