@@ -182,7 +182,7 @@ views are estimates.
      - 79 router, sign-off drc passed
    * - release-1.0
      - both
-     - clean run at e1eca8b (netlists of route-top-8) and sign-off rerun at 530266f: SIGNOFF PASS at both levels
+     - clean run at 530266f (netlists of route-top-8): SIGNOFF PASS at both levels and every own check; before it, a clean run at e1eca8b (top record failed) and a sign-off rerun at 530266f on its build
      - 56,298 and 17,935
      - 6,723 and 2,220 (sign-off)
      - +34.7 and +17.9 (sign-off)

@@ -1,33 +1,36 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 530266f. Its sign-off came in two runs.
+Release 1.0 is commit 530266f. A ``make signoff`` from a fresh clone of
+530266f with an empty ``build/`` under ``/var/cache``, followed by
+``make handoff`` in the same clone, gave SIGNOFF PASS at both levels, every
+own check passed, and every hand-off view was built and loaded. The run
+started at 23:20:28 and the sign-off ended at 01:33:35 UTC (2 h 13 min);
+``make handoff`` ended at 01:44:30. Both levels' final netlists are
+identical to those of the clean runs at e083ed5 and e1eca8b.
+
+Two runs came before it.
 
 1. **Clean run at e1eca8b.** ``make signoff`` from a fresh clone of commit
-   e1eca8b with an empty ``build/`` under ``/var/cache``, then
-   ``make handoff`` in the same clone. It started at 19:41:04 and the
-   sign-off ended at 22:03:33 UTC (2 h 22 min), while other runs shared the
-   machine. The partition's sign-off gave SIGNOFF PASS. The top's gave
-   SIGNOFF FAIL on one check, ``record``: the bench's new skew_range run
-   prints four figures that ``runs/signoff.csv`` did not yet hold
-   (``fail listed: 4 figures are not in runs/signoff.csv``). Its other 28
-   checks passed, and every own check passed. Both levels' final netlists
-   are identical to those of the clean run at e083ed5.
+   e1eca8b with an empty ``build/``, then ``make handoff`` in the same
+   clone. It started at 19:41:04 and the sign-off ended at 22:03:33 UTC
+   (2 h 22 min), while other runs shared the machine. The partition's
+   sign-off gave SIGNOFF PASS. The top's gave SIGNOFF FAIL on one check,
+   ``record``: the bench's new skew_range run prints four figures that
+   ``runs/signoff.csv`` did not yet hold (``fail listed: 4 figures are not
+   in runs/signoff.csv``). Its other 28 checks passed, and every own check
+   passed.
 2. **Sign-off rerun at 530266f.** Commit 530266f adds those four figures to
    ``runs/signoff.csv`` (``signoff run --only bench --record``). The commits
    from e1eca8b to it change only that file, ``signoff/pending`` (the
    flat_timing row removed, the placed_cells text), the README, the
    specification, the integration notes and run records; no RTL, bench,
-   case, constraint, flow script or sign-off configuration. In a fresh clone of 530266f
-   holding a copy of the first run's ``build/`` (hand-off views left out),
-   ``make -n signoff`` listed no flow stage, only the two sign-off runs and
-   the own checks, because every stage's content stamp matched. ``make
-   signoff`` then ran those, and ``make handoff`` built the hand-off views.
-
-So the layout, netlists and parasitics of release 1.0 were built from an
-empty ``build/`` by the clean run, and the release commit's own sign-off
-judged them. A ``make signoff`` from an empty ``build/`` at 530266f itself
-has not been run.
+   case, constraint, flow script or sign-off configuration. In a fresh
+   clone of 530266f holding a copy of the first run's ``build/`` (hand-off
+   views left out), ``make -n signoff`` listed no flow stage, only the two
+   sign-off runs and the own checks, because every stage's content stamp
+   matched. ``make signoff`` then ran those (41 min, 22:04:33 to 22:45:38
+   UTC), and ``make handoff`` built the hand-off views.
 
 Verdicts
 --------
@@ -36,45 +39,61 @@ Verdicts
    :header-rows: 1
 
    * - check
+     - clean run at 530266f (release)
      - clean run at e1eca8b
      - sign-off rerun at 530266f
    * - ``signoff run signoff/iqse_partition.toml``
      - SIGNOFF PASS, 27 passed
      - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 27 passed
    * - ``signoff run signoff/iqse.toml``
+     - SIGNOFF PASS, 29 passed
      - SIGNOFF FAIL, 28 passed, ``record`` failed (4 figures not listed)
      - SIGNOFF PASS, 29 passed (``record`` 23 of 23)
    * - ``make check-flat``
      - PASS
      - PASS
+     - PASS
    * - ``make check-scan``
+     - PASS
      - PASS
      - PASS
    * - ``make check-four-state``
      - PASS
      - PASS
+     - PASS
    * - ``make check-vt``
+     - PASS, 23 files
      - PASS, 23 files
      - PASS, 23 files
    * - ``make check-floorplan``
      - PASS at both levels
      - PASS at both levels
+     - PASS at both levels
    * - ``make signoff``
+     - ``signoff: every level and check passed``, status 0
      - ``signoff: failed: signoff-top``
      - ``signoff: every level and check passed``, status 0
    * - ``make handoff``
+     - status 0, check-handoff 18 passed, 0 failed; manifest of commit 530266f
      - status 0, check-handoff 18 passed, 0 failed
-     - status 0, check-handoff 18 passed, 0 failed; manifest of commit 530266f; same model table
+     - status 0, check-handoff 18 passed, 0 failed; manifest of commit 530266f
 
-Not applicable in both: lock (no locked copy beside a clone), frozen,
-antenna, rebuilt, faults, and, at the partition, levels and goals. The
-rerun took 41 min (22:04:33 to 22:45:38 UTC). ``make handoff`` took
-11 min in the clean run and 12 min after the rerun.
+The tool's last lines in the release run::
+
+    SIGNOFF PASS iqse_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS iqse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: every level and check passed
+
+Not applicable in all three: lock (no locked copy beside a clone), frozen,
+antenna, rebuilt, faults, and, at the partition, levels and goals.
+``make handoff`` took 11 min after each clean run and 12 min after the
+rerun.
 
 Figures
 -------
 
-Both runs give the figures of the clean run at e083ed5
+All three runs give the figures of the clean run at e083ed5
 (runs/clean_signoff_e083ed5.rst), since the netlists are the same:
 
 * partition: setup +34.7 ps at SS, hold +10.1 ps at FF, static drop 0.22%
@@ -91,9 +110,10 @@ Both runs give the figures of the clean run at e083ed5
 Hand-off
 --------
 
-The clean run's ``make handoff`` wrote every view of both levels with its
-manifest (commit e1eca8b) and loaded each of them (excerpt)::
+The release run's ``make handoff`` wrote every view of both levels with its
+manifest (commit 530266f) and loaded each of them (excerpt)::
 
+    PASS all       manifest     Haslemere-IQSE hand-off views, commit 530266f
     PASS partition lef          127.008 x 106.380 um, 317 signal pins on M5, VSS on M5 (23 shapes), VDD on M5 (23 shapes), obstructed M1 M2 M3 M4 M5
     PASS partition sdc func     func mode, clocks clk, clk_adapt, SS with SPEF: setup 34.9 ps, hold 26.9 ps
     PASS top       gds          576.288 x 117.180 um, 143 cells, empty fakeram_256x64 fakeregfile_128x64
@@ -103,5 +123,6 @@ manifest (commit e1eca8b) and loaded each of them (excerpt)::
     PASS top       pins         lef 641, SS.lib 641, FF.lib 641, TT.lib 641, netlist 641
     check-handoff: 18 passed, 0 failed
 
-Its comparison of the top's model with flat timing is the table of
-runs/model_vs_flat.rst, line for line.
+Its comparison of the top's model with flat timing is the first table of
+runs/model_vs_flat.rst, line for line, as was that of the clean run at
+e1eca8b.

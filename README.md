@@ -13,21 +13,16 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 
 ![iqse routed](runs/iqse_routed.png)
 
-**Release 1.0** is commit 530266f (runs/release_1.0.rst). Its layout was
-built by a clean `make signoff` from an empty `build/` at e1eca8b, whose
-RTL, bench, constraints, flow and sign-off configurations 530266f keeps
-unchanged. That run passed every own check and the partition's sign-off,
-and the top's sign-off failed only its `record` check, on four new bench
-figures not yet in runs/signoff.csv. 530266f records them, and its own
-`make signoff`, on a copy of that build in which no flow stage had to
-rerun, gave SIGNOFF PASS at both levels with every own check passing, and
-`make handoff` built and loaded every hand-off view. A `make signoff` from
-an empty `build/` at 530266f itself has not been run. The block meets every
-sign-off limit. One target of the statement is missed, and it is not one
-that `signoff` checks: the block has 243,127 placed cells against about
-117,000 (`signoff/pending`; cause and best attempt in the specification,
-Planned size). The figures below are from the release runs unless a row
-names another.
+**Release 1.0** is commit 530266f, and it is signed off. A `make signoff`
+from a fresh clone of 530266f with an empty `build/` gave SIGNOFF PASS at
+both levels and passed every own check, and `make handoff` then built and
+loaded every hand-off view (runs/release_1.0.rst). Later commits change
+only documents, run records and the text of `signoff/pending`. The block
+meets every sign-off limit. One target of the statement is missed, and it
+is not one that `signoff` checks: the block has 243,127 placed cells
+against about 117,000 (`signoff/pending`; cause and best attempt in the
+specification, Planned size). The figures below are from the release run
+unless a row names another.
 
 **RTL freeze**: the RTL is frozen at commit 3659ed8, its last change. From
 then on an RTL change needs a reason from a report, a review or a failing
@@ -59,7 +54,7 @@ rest on the SRAMs' typical-only views are estimates.
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100%; the four survivors in runs/mutant_survivors.rst | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | at 530266f on the clean run's build: SIGNOFF PASS at both levels, every own check passed; the clean run at e1eca8b failed only the top's record check; no clean run at 530266f itself | runs/release_1.0.rst |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels (27 and 29 checks), every own check passed, from an empty `build/` at 530266f in 2 h 13 min | runs/release_1.0.rst |
 
 The placed cell count is about twice the estimate. The unit sizes record
 (runs/unit_sizes.rst) breaks the frozen RTL down by unit beside what each
@@ -84,9 +79,6 @@ readout at zero and at both ends of the range, and the hand-off views
 
 Open:
 
-- a `make signoff` from an empty `build/` at the release commit itself (the
-  release's sign-off judged the clean run of e1eca8b, whose design files
-  are the same);
 - placed cells, as above;
 - the SRAMs are the kit's stand-ins with typical views only, so timing
   through them and the timing models are estimates;
@@ -156,8 +148,8 @@ project's own checks, and fails if any of them fails:
 | floorplan | `make check-floorplan` | utilization at start, keep-outs, pin sides and order, macro orientation, chains, layers |
 
 A full `make signoff` from a clean clone took 2 h 20 min at commit e083ed5
-(runs/clean_signoff_e083ed5.rst) and 2 h 22 min at e1eca8b
-(runs/release_1.0.rst).
+(runs/clean_signoff_e083ed5.rst), and 2 h 22 min at e1eca8b and 2 h 13 min
+at 530266f (runs/release_1.0.rst).
 
     make handoff
 
