@@ -5,8 +5,9 @@ The sign-off's mutation check passes at both levels, but four mutants of its
 fixed draw survive the benches (clean run at e083ed5, ``mutants/mutants.csv``
 of each level). They were not listed before this record. No test was added
 for them: the reasoning below finds no legal stimulus under which they
-change an output at the ports. The reasoning was done by reading the RTL; no
-tool proved any of them equivalent, and signoff counts them as survivors.
+change an output at the ports. The reasoning was done by reading the RTL,
+with two cycle counts measured in simulation (below); no tool proved any of
+them equivalent, and signoff counts them as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -50,13 +51,18 @@ Partition 2 changes ``window_start`` only while the partition is in reset
 and in the first cycle after it. In that cycle the window writer, no longer
 in reset, loads its index with 58 one cycle early. The index is reloaded
 when window 0's start arrives, and it changes anything else only if it wraps
-first, six cycles later. The top's schedule brings window 0's start (c0,
-three cycles after reset ends) before that, so nothing else changes. The
-exact number of cycles between the partition's reset and its first window
-start was taken from the specification and not measured in simulation.
+first, six cycles later. Window 0's start reaches the partition one cycle
+after the mutant's early one, so nothing else changes. That cycle count
+was measured in simulation with a probe module beside the top's bench
+(Verilator, one-off, not committed), in every reset of the bench's
+reset_first_even, reset_first_odd, reset_mid and restart runs:
+``window_start`` is 0 at the first edge after the partition's reset and 1
+at the next edge. The probe ran on the design, not on the mutant.
 
-Partition 103 leaves ``word_overhead_stage`` unreset. During a reset of at
-least 6 cycles its input is 0 from the second cycle on, so after reset only
+Partition 103 leaves ``word_overhead_stage`` unreset. The same probe found
+the partition's reset held for 11 edges at power-up and for 6 edges, the
+specification's minimum, in every later reset of those runs. During a reset
+of at least 6 cycles its input is 0 from the second cycle on, so after reset only
 the oldest stage can still hold the overhead flag of the cycle before the
 reset, and it leaves the stage in the first cycle after reset. Every output
 of that cycle belongs to an input cycle that was dropped by the reset, so
