@@ -56,7 +56,7 @@ floorplan-partition: $(P)/3_scan_swap.odb
 place-partition: $(P)/7_detail_place.odb
 views-partition: $(P)/views/iqse_partition.lef
 
-$(P)/1_synth.v: $(KIT)/.done $(call stamp,partition_1_synth,flow/synth.tcl flow/abc.script flow/settings.tcl $(PARTITION_RTL))
+$(P)/1_synth.v: $(KIT)/.done $(call stamp,partition_1_synth,flow/synth.tcl flow/synth_logic.tcl flow/settings.tcl $(PARTITION_RTL))
 	@mkdir -p $(P)
 	$(call run,LEVEL=partition $(YOSYS) -c flow/synth.tcl,$(P)/1_synth.log)
 	@grep -A3 "Chip area" $(P)/1_synth.stat.rpt | head -2
@@ -104,7 +104,7 @@ synth-top: $(T)/1_synth.v
 floorplan-top: $(T)/3_scan_swap.odb
 place-top: $(T)/7_detail_place.odb
 
-$(T)/1_synth.v: $(KIT)/.done $(call stamp,top_1_synth,flow/synth.tcl flow/abc.script flow/settings.tcl $(TOP_RTL))
+$(T)/1_synth.v: $(KIT)/.done $(call stamp,top_1_synth,flow/synth.tcl flow/synth_logic.tcl flow/settings.tcl $(TOP_RTL))
 	@mkdir -p $(T)
 	$(call run,LEVEL=top $(YOSYS) -c flow/synth.tcl,$(T)/1_synth.log)
 	@grep -A3 "Chip area" $(T)/1_synth.stat.rpt | head -2

@@ -69,6 +69,10 @@ if {$level eq "partition"} {
     set die_width [expr {$core_width + 2 * $margin_x}]
     set die_height [expr {$core_height + 2 * $core_margin}]
 }
+lassign $fixed_die($level) fixed_width fixed_height
+if {abs($die_width - $fixed_width) > 0.001 || abs($die_height - $fixed_height) > 0.001} {
+    error [format "floorplan: die %.3f x %.3f um, but the outline is fixed at %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
+}
 set core_x1 $margin_x
 set core_y1 $core_margin
 set core_x2 [expr {$margin_x + $core_width}]

@@ -51,9 +51,19 @@ set buffer_cell BUFx2_ASAP7_75t_L
 # synthesis
 set synth_corner SS
 set synth_period 1142.8
+# ABC maps the logic between two registers, so its delay target is the
+# period less the setup uncertainty and the scan flop's own 96 ps at SS
+# (66 ps clock to QN, 30 ps setup), shrunk by the 5% derate.
+set synth_delay_target [format %.1f [expr {($synth_period - 35.0 - 96.0) / 1.05}]]
 # ABC sees four buffer inputs on every output.
 set synth_load 3.898
-set synth_args {-booth -extra-map +/choices/kogge-stone.v}
+# No Kogge-Stone adder map: with the period in map it made the partition
+# 2,600 cells larger and 43 ps slower before placement (unit sizes record).
+set synth_args {}
+# Units whose multipliers are Booth encoded, the rest are plain arrays. On
+# the flat partition at the delay target, Booth in any one unit added cells
+# (rotators 608, filters 2,530, gradient engine 878), so none is.
+set booth_units {}
 set clock_gate_min_flops 8
 
 # constraints
@@ -66,6 +76,9 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set start_utilization 0.53
+# Outline of release 1.1 (specification, Floorplan). The floorplan derives
+# it from the synthesis and stops if it no longer comes out the same.
+array set fixed_die {partition {115.776 96.660} top {531.360 107.460}}
 set partition_aspect 1.2
 set core_margin 1.08
 set macro_halo 1.08
@@ -115,6 +128,7 @@ set setup_margin 10
 
 # top
 set adapt_gate u_clock_divider.u_gate.u_cell
+set adapt_gates u_clock_divider.u_gate*.u_cell
 set top_strap_width 1.7
 set m8_pitch 5.4
 set m8_spacing 1.0

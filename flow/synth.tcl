@@ -1,6 +1,7 @@
 # Synthesis of one level at the slow corner (yosys -c flow/synth.tcl, LEVEL set)
 yosys -import
 source flow/settings.tcl
+source flow/synth_logic.tcl
 file mkdir $out_dir
 
 # cell and macro views
@@ -14,10 +15,9 @@ if {$level eq "top"} {
 foreach dir $rtl_dirs($level) {
     foreach file [lsort [glob $dir/*.v]] { read_verilog -defer $file }
 }
-hierarchy -check -top $design
 
 # generic synthesis
-synth -top $design -flatten -noabc {*}$synth_args
+synth_generic 1
 opt -purge
 
 # Registers take the names of the wires they drive, for reports and chains.
@@ -42,7 +42,9 @@ puts $constr "set_load $synth_load"
 close $constr
 set liberty_args {}
 foreach lib $libs { lappend liberty_args -liberty $lib }
-abc -script flow/abc.script -D $synth_period -constr $constr_file {*}$liberty_args {*}$dont_use_args
+set abc_script $out_dir/1_synth.abc
+write_abc_script $abc_script $synth_delay_target
+abc -script $abc_script -constr $constr_file {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low

@@ -7,7 +7,9 @@ placement. The statement of work (Function) estimates about 27,000 per
 partition, 9,000 in the top and 117,000 in all. This record breaks both
 levels down by unit and sets each unit beside the arithmetic that it has to
 do. It then explains where the cells above that arithmetic come from. No RTL
-or flow file was changed for it.
+or flow file was changed for it. The sections up to "Flow settings on the
+flat partition" describe the mapping of release 1.0, and "Release 1.1
+mapping" gives the mapping that replaced it, beside the 1.0 figures.
 
 How the figures were made
 -------------------------
@@ -536,11 +538,152 @@ flow's uncertainty and derate, inputs at 60 ps and no wires.
 None of these was placed or routed. The repair and hold buffering that
 placement adds are not in them.
 
+Release 1.1 mapping
+-------------------
+
+Release 1.1 writes the ABC script from the flow's settings
+(``flow/synth_logic.tcl``), so that the map line carries a delay target,
+drops the Kogge-Stone adder map and chooses Booth encoding by unit. The
+target is the logic between two registers: the period less the 35 ps setup
+uncertainty and the scan flop's 96 ps at SS (66 ps clock to QN, 30 ps
+setup), divided by 1.05 for the derate, 963.6 ps. The log shows it::
+
+    synth: ABC maps to a delay target of 963.6 ps (build/flow/partition/1_synth.abc)
+    ABC: + map -D 963.6 -B 0.9
+    ABC: Cannot meet the target required times (963.60). Continue anyway.
+    ABC: WireLoad = "none"  Gates =  34139 ...  Delay =  3132.80 ps
+    ABC: WireLoad = "none"  Gates =  35550 ...  Delay =   667.33 ps
+
+The mapper works on the unbuffered network, where a flop that drives 1,317
+gates makes every target unreachable, so it says so and continues. After
+``buffer``, ``upsize`` and ``dnsize`` the longest path is 667 ps, within the
+target, and the script's last ``stime -p`` prints that path. The flat
+netlist is therefore mapped with little delay pressure, and placement's
+repair closes the paths that the wires make long (partition setup +32.1 ps
+at SS after routing, release 1.1 partition run).
+
+Booth encoding was judged on the flat partition at the target, one unit at
+a time, against plain arrays everywhere (flow synthesis, cells without the
+regfiles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Booth in
+     - cells
+     - area um2
+   * - no unit (release 1.1)
+     - 39,094
+     - 5,532.7
+   * - rotators
+     - 39,702
+     - 5,553.0
+   * - filters
+     - 41,624
+     - 5,682.5
+   * - gradient engine
+     - 39,972
+     - 5,575.9
+
+Booth adds cells in every unit, so no unit takes it, and the settings say
+so. With the target in the map line the Kogge-Stone map had made the
+partition 2,600 cells larger and 43 ps slower before placement (the last
+table of the previous section), so it is dropped at both levels.
+
+``make unit-sizes`` with the 1.1 settings gives the hierarchical figures
+below, beside those of 1.0 and of the area map (which is a reference only).
+One copy of each unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (one copy)
+     - 1.0 flow
+     - 1.1 flow
+     - area map
+     - estimate
+   * - rotator
+     - 2,689
+     - 1,992
+     - 1,273
+     - 1,050
+   * - filter
+     - 7,262
+     - 7,123
+     - 3,491
+     - 2,810
+   * - gradient engine
+     - 4,283
+     - 3,856
+     - 2,537
+     - 2,120
+   * - gradient accumulator
+     - 3,115
+     - 1,959
+     - 1,910
+     - 1,080
+   * - tap adaptation
+     - 3,288
+     - 1,925
+     - 1,787
+     - 1,320
+   * - tap integrator
+     - 387
+     - 232
+     - 204
+     - 150
+   * - phase loop
+     - 1,556
+     - 1,191
+     - 1,069
+     - 800
+   * - partition total
+     - 67,584
+     - 58,295
+     - 35,808
+     - 27,600
+   * - top total
+     - 16,319
+     - 11,414
+     - 10,369
+     - 7,500
+
+Mapped alone, a filter can reach the target once it is buffered, and the
+mapper then maps it for delay: 7,123 cells, against 4,215 at the full
+period in the earlier column "period in map". In the flat netlist the same
+filter is mapped for area, as above. The flat totals are therefore the
+figures that the block is built from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 1.0 flat
+     - 1.1 flat
+   * - partition, cells at synthesis
+     - 54,204
+     - 39,094
+   * - top, cells at synthesis
+     - 13,434
+     - 11,344
+   * - block before placement
+     - 230,250
+     - 167,720
+
+What still separates the block from the estimate of about 117,000 is the
+same list of causes by unit as in the sections above, less the mapping:
+the rotators' and filters' exact full-width sums and their pipeline
+registers, the twelve duplicated rotators, the gradient engine's general
+multipliers for its squares, the accumulators' two adder banks, the sixteen
+integrators' own subtractors, and the inverters behind every register that
+feeds a register. Each is an RTL change that keeps the function, and none
+was made in 1.1, whose function is that of 1.0.
+
 Not checked
 -----------
 
-Placement, routing and sign-off timing of any mapping other than the flow's
-have not been run. A delay target per clock has not been tried. The
+Placement, routing and sign-off timing of the 1.0 flow's alternatives were
+run only for the 1.1 mapping. A delay target per clock has not been tried. The
 squarers, the shared accumulator adders, the shared integrator arithmetic and
 the inverted register stages are RTL changes and have not been made. The
 estimate is a hand count from the RTL. The flat cone trace and the slack

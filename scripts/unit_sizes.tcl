@@ -1,6 +1,7 @@
 # Cells and area per module, from flow/synth.tcl without -flatten (yosys -c scripts/unit_sizes.tcl, LEVEL set)
 yosys -import
 source flow/settings.tcl
+source flow/synth_logic.tcl
 
 # Outputs stay apart from the flow's own synthesis.
 set out_root build/units
@@ -18,10 +19,9 @@ if {$level eq "top"} {
 foreach dir $rtl_dirs($level) {
     foreach file [lsort [glob $dir/*.v]] { read_verilog -defer $file }
 }
-hierarchy -check -top $design
 
 # generic synthesis, hierarchy kept
-synth -top $design -noabc {*}$synth_args
+synth_generic 0
 opt -purge
 yosys rename -wire
 
@@ -44,7 +44,9 @@ puts $constr "set_load $synth_load"
 close $constr
 set liberty_args {}
 foreach lib $libs { lappend liberty_args -liberty $lib }
-abc -script flow/abc.script -D $synth_period -constr $constr_file {*}$liberty_args {*}$dont_use_args
+set abc_script $out_dir/1_synth.abc
+write_abc_script $abc_script $synth_delay_target
+abc -script $abc_script -constr $constr_file {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
