@@ -4,9 +4,9 @@
 create_clock -name clk -period 10000 [get_ports clk]
 
 # clk_adapt
-# scan_en holds the divider's gate open, so clk_adapt is clk.
+# scan_en holds the divider's gates open, so clk_adapt is clk.
 create_generated_clock -name clk_adapt -source [get_ports clk] -divide_by 1 \
-    [get_pins u_clock_divider.u_gate.u_cell/GCLK]
+    [get_pins {u_clock_divider.u_gate.u_cell/GCLK u_clock_divider.u_gate_part*.u_cell/GCLK}]
 
 # margins
 set_clock_uncertainty -setup 35 [get_clocks {clk clk_adapt}]

@@ -17,6 +17,7 @@ proc clock_wires {} {
 # parasitics that it is judged on are in place.
 proc open_clocked_stage {name} {
     global out_dir rc_script stage_threads dont_use level min_layer max_layer
+    mark_flow_session
     set_thread_count $stage_threads
     read_db $out_dir/$name.odb
     read_libraries

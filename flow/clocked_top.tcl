@@ -17,15 +17,17 @@ proc partition_insertion {clock corner} {
     return $value
 }
 
-# With both corners in one session, OpenSTA takes a generated clock's
-# latency up to its gate from the slow corner at the fast one too, which
-# puts every clk_adapt sink late at FF by the slow-to-fast difference at
-# the divider's clock pin. Sign-off reads one corner at a time, so the
-# reports take that difference off.
-proc adapt_source_error {} {
+# With both corners in one session, OpenSTA takes a generated clock's early
+# source latency from FF and its late one from SS at both corners, so the
+# midpoint of every clk_adapt sink is early at SS and late at FF by about
+# half the slow-to-fast difference up to the divider's gate (18 and 22 ps of
+# a 40 ps difference on the release 1.0 top). Sign-off reads one corner at
+# a time, so the reports take that half off.
+proc adapt_source_error {{gate ""}} {
     global adapt_gate
+    if {$gate eq ""} { set gate $adapt_gate }
     sta::worst_slack_cmd max
-    set vertex [lindex [[get_pins $adapt_gate/CLK] vertices] 0]
+    set vertex [lindex [[get_pins $gate/CLK] vertices] 0]
     set times {}
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -36,9 +38,28 @@ proc adapt_source_error {} {
     return [expr {[dict get $times SS] - [dict get $times FF]}]
 }
 
-proc corrected {clock corner latency} {
-    if {$clock eq "clk_adapt" && $corner eq "FF"} { return [expr {$latency - [adapt_source_error]}] }
-    return $latency
+# The partitions' gates make no generated clock in a session of both corners
+# (constraints, clk_adapt), so their pins need no correction.
+proc corrected {clock corner latency {gate ""}} {
+    global adapt_gate
+    if {$gate ne "" && $gate ne $adapt_gate} { return $latency }
+    if {$clock ne "clk_adapt"} { return $latency }
+    set half [expr {[adapt_source_error $gate] / 2.0}]
+    return [expr {$corner eq "FF" ? $latency - $half : $latency + $half}]
+}
+
+# The clock gate that drives a pin, through buffers
+proc pin_gate {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return [$inst getName] }
+        if {![string match BUF* $master]} { return "" }
+        set iterm [$inst findITerm A]
+    }
 }
 
 # Partition clock pins of one clock
@@ -71,7 +92,7 @@ proc report_top_clocks {name} {
     foreach corner $flow_corners {
         set reference [mean_clock_arrival clk $corner]
         puts $out [format "%s reference: clk registers of the top, mean %.1f ps" $corner $reference]
-        if {$corner eq "FF"} { puts $out [format "FF clk_adapt figures less %.1f ps of slow-corner latency up to the divider" [adapt_source_error]] }
+        if {$corner eq "FF"} { puts $out [format "FF clk_adapt figures of the top less %.1f ps, SS ones plus as much, for the mixed source latency up to the divider" [expr {[adapt_source_error] / 2.0}]] }
         foreach clock {clk clk_adapt} {
             set times [lsort -real [lmap pin [top_register_pins $clock] { corrected $clock $corner [dict get [pin_latency $pin] $corner] }]]
             set mean [corrected $clock $corner [mean_clock_arrival $clock $corner]]
@@ -81,7 +102,7 @@ proc report_top_clocks {name} {
         foreach clock {clk clk_adapt} {
             set inside [partition_insertion $clock $corner]
             foreach pin [partition_clock_pins $clock] {
-                set latency [corrected $clock $corner [dict get [pin_latency $pin] $corner]]
+                set latency [corrected $clock $corner [dict get [pin_latency $pin] $corner] [pin_gate $pin]]
                 set registers [expr {$latency + $inside}]
                 puts $out [format "%s %-9s %-16s pin %6.1f ps, registers %6.1f ps (%+6.1f)" \
                     $corner $clock [get_full_name $pin] $latency $registers [expr {$registers - $reference}]]

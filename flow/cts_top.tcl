@@ -18,19 +18,26 @@ clock_wires
 set gate_pins {}
 set sram_pins {}
 set partition_pins {}
+set partition_gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
         set iterm [$inst findITerm CLK]
-        lappend gate_pins [list $iterm [[$iterm getNet] getName]]
+        set sink ""
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] getName] eq $partition_master} { set sink [$load getInst] }
+        }
+        if {$sink ne ""} {
+            dict set partition_gates [$sink getName] $inst
+        } else {
+            lappend gate_pins [list $iterm [[$iterm getNet] getName]]
+        }
     } elseif {$master eq $logram} {
         set iterm [$inst findITerm $log_clock_pin]
         lappend sram_pins [list $iterm [[$iterm getNet] getName]]
     } elseif {$master eq $partition_master} {
-        foreach pin {clk clk_adapt} {
-            set iterm [$inst findITerm $pin]
-            lappend partition_pins [list $iterm [[$iterm getNet] getName]]
-        }
+        set iterm [$inst findITerm clk]
+        lappend partition_pins [list $iterm [[$iterm getNet] getName]]
     }
 }
 set tree_nets {clk}
@@ -42,6 +49,7 @@ foreach item $gate_pins {
     dict set tree_clock $gated [expr {[[$iterm getInst] getName] eq $adapt_gate ? "clk_adapt" : $net}]
 }
 foreach item [concat $gate_pins $sram_pins $partition_pins] { [lindex $item 0] disconnect }
+dict for {part gate} $partition_gates { [$gate findITerm CLK] disconnect }
 
 # trees
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
@@ -99,19 +107,23 @@ foreach item $gate_pins {
 }
 
 # Partition branches
-# Each partition pin gets a chain of branch buffers along the north band,
-# the same number for near and far partitions, so that only the wire
-# differs between them.
+# Each partition's clk pin gets a chain of branch buffers along the north
+# band, the same number for near and far partitions, so that only the wire
+# differs between them. The partition's own clk_adapt gate stands at the end
+# of the chain beside the pins, so that both clocks share the chain and only
+# the gate, the cell that matches it and the last few microns of wire are
+# theirs alone.
 set branch_stages 4
 set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set branch_y $root_y
 set branches {}
 foreach item $partition_pins {
     lassign $item iterm net
-    set feed [expr {$net eq "clk" ? $root_net : $adapt_net}]
+    set part [$iterm getInst]
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+    set name [$part getName]
+    set feed $root_net
     set first ""
     for {set stage 0} {$stage < $branch_stages} {incr stage} {
         set buffer [odb::dbInst_create $block $branch_master clkbranch_${name}_$stage]
@@ -127,8 +139,44 @@ foreach item $partition_pins {
         if {$first eq ""} { set first [$buffer findITerm A] }
         set feed $out
     }
-    $iterm connect $feed
-    dict set branches $name [list $first $iterm $net]
+    # The clk pin takes the branch through two cells of its own, which stand
+    # for the gate and the cell behind it on the clk_adapt side.
+    set match_feed $feed
+    foreach stage {0 1} {
+        set match [odb::dbInst_create $block $branch_master clkmatch_${name}_clk$stage]
+        set match_net [odb::dbNet_create $block clkmatch_${name}_clk${stage}_net]
+        $match_net setSigType CLOCK
+        [$match findITerm A] connect $match_feed
+        [$match findITerm Y] connect $match_net
+        $match setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $branch_y
+        $match setPlacementStatus PLACED
+        set match_feed $match_net
+    }
+    $iterm connect $match_feed
+    dict set branches ${name}_clk [list $first $iterm clk $iterm]
+
+    set gate [dict get $partition_gates $name]
+    [$gate findITerm CLK] connect $feed
+    set adapt_iterm [$part findITerm clk_adapt]
+    set adapt_box [$adapt_iterm getBBox]
+    set adapt_x [expr {([$adapt_box xMin] + [$adapt_box xMax]) / 2}]
+    $gate setLocation $adapt_x $branch_y
+    $gate setPlacementStatus PLACED
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+
+    # The clk_adapt pin takes the gate through a cell of its own, and the
+    # gate and the four cells are sized together in the balancing.
+    set adapt_match [odb::dbInst_create $block $branch_master clkmatch_${name}_adapt]
+    set adapt_match_net [odb::dbNet_create $block clkmatch_${name}_adapt_net]
+    $adapt_match_net setSigType CLOCK
+    $adapt_iterm disconnect
+    [$adapt_match findITerm A] connect $gated_net
+    [$adapt_match findITerm Y] connect $adapt_match_net
+    $adapt_iterm connect $adapt_match_net
+    $adapt_match setLocation $adapt_x $branch_y
+    $adapt_match setPlacementStatus PLACED
+    dict set branches ${name}_clk_adapt [list $first [$part findITerm clk_adapt] clk_adapt [$gate findITerm CLK]]
 }
 global_connect
 detailed_placement
@@ -136,7 +184,8 @@ detailed_placement
 # Balancing
 source flow/balance_top.tcl
 
-balance_twice placement
+match_clock_pins
+balance_twice placement $out_dir/8_cts.steps
 detailed_placement
 
 # SRAM clock pins on the register tree

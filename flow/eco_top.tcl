@@ -20,58 +20,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clock pins of each partition
-# The partition is signed off with its clk and clk_adapt pins at one time
-# and 20 ps allowed between them. The tree aligns the partitions' register
-# means with the top's instead, which leaves clk_adapt up to 16 ps ahead of
-# clk at the pins, and the 5% derate on the two separate branches adds about
-# 25 ps to that. Flat hold between the two clocks inside the partition then
-# failed by 4.8 ps at FF. The earlier pin of each partition is delayed here
-# by whole buffer stages to bring the two pins together, SS counting half as
-# in the balance.
 # The incremental route starts first, so that it routes the new nets too.
 global_route -start_incremental
-set align_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set stage_ss 24.5
-set stage_ff 14.2
-foreach part [$block getInsts] {
-    if {[[$part getMaster] getName] ne $partition_master} continue
-    set name [$part getName]
-    set clk_times [pin_latency [get_pins $name/clk]]
-    set adapt_times [pin_latency [get_pins $name/clk_adapt]]
-    set difference_ss [expr {[dict get $adapt_times SS] - [dict get $clk_times SS]}]
-    set difference_ff [expr {[corrected clk_adapt FF [dict get $adapt_times FF]] - [dict get $clk_times FF]}]
-    set best 0
-    set best_error [expr {max(abs($difference_ff), 0.5 * abs($difference_ss))}]
-    for {set count -3} {$count <= 3} {incr count} {
-        set error [expr {max(abs($difference_ff + $count * $stage_ff), 0.5 * abs($difference_ss + $count * $stage_ss))}]
-        if {$error < $best_error} {
-            set best $count
-            set best_error $error
-        }
-    }
-    puts [format "eco: %s clk_adapt pin %+.1f ps from clk at SS, %+.1f ps at FF, %d stages" $name $difference_ss $difference_ff $best]
-    if {!$best} continue
-    set pin [expr {$best > 0 ? "clk_adapt" : "clk"}]
-    set iterm [$part findITerm $pin]
-    set feed [$iterm getNet]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[$box yMax] + int($macro_halo * [$block getDefUnits])}]
-    $iterm disconnect
-    for {set stage 0} {$stage < abs($best)} {incr stage} {
-        set buffer [odb::dbInst_create $block $align_master clkalign_${name}_${pin}_$stage]
-        set out [odb::dbNet_create $block clkalign_${name}_${pin}_${stage}_net]
-        $out setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $out
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set feed $out
-    }
-    $iterm connect $feed
-}
-global_connect
 
 # repair
 # A few slew and hold misses remain after detailed routing, where the
@@ -122,7 +72,27 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $out_dir/11_eco.congestion.rpt
-detailed_route -output_drc $out_dir/11_eco.drc.rpt -verbose 1
+
+# A pin of a net that was not routed again can still lose its access point
+# (DRT-1231), which stops the router. The named pins' nets then lose their
+# wires too and the router runs again, up to three times.
+set attempt 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $out_dir/11_eco.drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {[incr attempt] > 3 || ![llength $pins]} { error "eco: detailed route failed: $message" }
+    foreach {line name} $pins {
+        set iterm [$block findITerm [string map {\\ {}} $name]]
+        if {$iterm eq "NULL"} { set iterm [$block findITerm $name] }
+        if {$iterm eq "NULL"} { error "eco: no pin $name in the design" }
+        set net [$iterm getNet]
+        puts "eco: DRT-1231 on $name, net [$net getName] routed again"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
 check_antennas -report_file $out_dir/11_eco.antenna.rpt
 if {![design_is_routed]} { error "eco: nets left unrouted" }
 save_stage 11_eco

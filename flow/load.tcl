@@ -25,8 +25,16 @@ proc read_libraries {} {
     }
 }
 
+# A stage's session holds both corners, which the top's SDC reads (see its
+# clk_adapt).
+proc mark_flow_session {} {
+    global flow_corners
+    if {[llength $flow_corners] > 1} { set ::flow_session 1 }
+}
+
 proc open_stage {name} {
     global out_dir sdc rc_script threads dont_use level min_layer max_layer
+    mark_flow_session
     set_thread_count $threads
     read_db $out_dir/$name.odb
     read_libraries

@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # The clock that reaches a flop's CLK pin, traced back through buffers and
-# clock gates to a port, or at the top to the clk_adapt gate.
+# clock gates to a port, or at the top to a clk_adapt gate.
 proc clock_root {iterm} {
-    global adapt_gate
+    global adapt_gates
     while 1 {
         set net [$iterm getNet]
         if {$net eq "NULL"} { error "scan stitch: [[$iterm getInst] getName] has no clock" }
@@ -20,7 +20,7 @@ proc clock_root {iterm} {
         if {$driver eq ""} { error "scan stitch: clock net [$net getName] has no driver" }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[info exists adapt_gate] && [$inst getName] eq $adapt_gate} { return clk_adapt }
+        if {[info exists adapt_gates] && [string match $adapt_gates [$inst getName]]} { return clk_adapt }
         if {[string match ICG* $master]} {
             set iterm [$inst findITerm CLK]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {

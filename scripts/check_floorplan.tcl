@@ -307,7 +307,7 @@ if {$level eq "partition"} {
 
 # scan chains: the count, the ends, one clock each, and every scan flop on one
 proc clock_source {iterm} {
-    global adapt_gate
+    global adapt_gates
     while 1 {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
@@ -316,7 +316,7 @@ proc clock_source {iterm} {
         foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
-        if {[info exists adapt_gate] && [$inst getName] eq $adapt_gate} { return clk_adapt }
+        if {[info exists adapt_gates] && [string match $adapt_gates [$inst getName]]} { return clk_adapt }
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} { set iterm [$inst findITerm CLK] } \
         elseif {[regexp {^(BUF|INV|HB)} $master]} { set iterm [$inst findITerm A] } \

@@ -103,6 +103,42 @@ foreach clock {clk clk_adapt} {
     puts $out [format "flat %s %s insertion %-9s %6.1f to %6.1f ps, skew %5.1f ps over %d registers" \
         $mode $corner $clock $earliest $latest [expr {$latest - $earliest}] [llength $values]]
 }
+# Clock pins of each partition, read at the first cells behind them. The
+# partition is signed off with both pins at one time and 20 ps between its
+# clocks, and the derate on the cells after the split takes about 1 ps of
+# that at FF and 4 ps at SS (design review, G6).
+set pin_gap_limit [dict get {FF 18.0 SS 16.0} $corner]
+proc rise_arrival {pin} {
+    set values {}
+    foreach side {min max} {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {\^ \(clock prop} [$path tag]]} { lappend values [sta::time_sta_ui [$path arrival]] }
+        }
+        $paths finish
+    }
+    if {![llength $values]} { return "" }
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+}
+foreach copy $copies {
+    set arrivals {}
+    foreach clock {clk clk_adapt} {
+        set times {}
+        foreach pin [get_pins -of_objects [get_nets $copy/$clock]] {
+            if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+            set time [rise_arrival $pin]
+            if {$time ne ""} { lappend times $time }
+        }
+        if {![llength $times]} { fail 2 "no clocked cell behind $copy/$clock" }
+        dict set arrivals $clock [tcl::mathfunc::min {*}$times]
+    }
+    set gap [expr {[dict get $arrivals clk_adapt] - [dict get $arrivals clk]}]
+    set verdict [expr {abs($gap) <= $pin_gap_limit ? "within" : "over"}]
+    if {$verdict eq "over"} { set failed 1 }
+    puts $out [format "flat %s %s clock pins %-8s clk %6.1f ps, clk_adapt %6.1f ps, %+5.1f ps apart (%s %.0f ps)" \
+        $mode $corner $copy [dict get $arrivals clk] [dict get $arrivals clk_adapt] $gap $verdict $pin_gap_limit]
+}
 foreach clock {clk clk_adapt} {
     foreach group [concat top $copies] {
         if {![dict exists $means "$clock $group"]} {

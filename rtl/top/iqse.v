@@ -25,6 +25,7 @@ wire   [3:0] partition_rst_n;
 wire         reset;
 wire         reset_any;
 wire         clk_adapt;
+wire [3:0]   clk_adapt_part;
 wire         restart_now;
 wire         restart_pending;
 wire         adapt_window;
@@ -88,11 +89,12 @@ iqse_reset u_reset (
 );
 
 iqse_clock_divider u_clock_divider (
-    .clk       (clk),
-    .reset     (reset),
-    .reset_any (reset_any),
-    .scan_en   (scan_en),
-    .clk_adapt (clk_adapt)
+    .clk            (clk),
+    .reset          (reset),
+    .reset_any      (reset_any),
+    .scan_en        (scan_en),
+    .clk_adapt      (clk_adapt),
+    .clk_adapt_part (clk_adapt_part)
 );
 
 // Windows
@@ -111,7 +113,7 @@ iqse_window u_window (
 // Partitions, west to east
 iqse_partition u_part0 (
     .clk               (clk),
-    .clk_adapt         (clk_adapt),
+    .clk_adapt         (clk_adapt_part[0]),
     .rst_n             (partition_rst_n[0]),
     .in_valid          (rx_valid),
     .in_overhead       (rx_overhead),
@@ -139,7 +141,7 @@ iqse_partition u_part0 (
 
 iqse_partition u_part1 (
     .clk               (clk),
-    .clk_adapt         (clk_adapt),
+    .clk_adapt         (clk_adapt_part[1]),
     .rst_n             (partition_rst_n[1]),
     .in_valid          (rx_valid),
     .in_overhead       (rx_overhead),
@@ -167,7 +169,7 @@ iqse_partition u_part1 (
 
 iqse_partition u_part2 (
     .clk               (clk),
-    .clk_adapt         (clk_adapt),
+    .clk_adapt         (clk_adapt_part[2]),
     .rst_n             (partition_rst_n[2]),
     .in_valid          (rx_valid),
     .in_overhead       (rx_overhead),
@@ -195,7 +197,7 @@ iqse_partition u_part2 (
 
 iqse_partition u_part3 (
     .clk               (clk),
-    .clk_adapt         (clk_adapt),
+    .clk_adapt         (clk_adapt_part[3]),
     .rst_n             (partition_rst_n[3]),
     .in_valid          (rx_valid),
     .in_overhead       (rx_overhead),
