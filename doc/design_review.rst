@@ -3,14 +3,12 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in
 it, and later by a second reading of the plan against the requirements. The
-change of the adaptation clock to one gate per partition (rows G1 to G4) was
-reviewed in the same way, from the requirements and the changed
-specification only. That change was tried in route-top-7, whose global
-route detoured one partition branch and stopped the run, so the design keeps
-its single gate for now and rows G1 to G4 apply when the change returns. Each
-row below is a fault that was shown with a concrete case, with the fix that
-the specification now carries and the test or run that covers it. The
-column "status" says whether that test or run has been made.
+change of the adaptation clock to one gate per partition was reviewed in the
+same way, from the requirements and the changed specification only, twice:
+rows G1 to G4 before it was first tried in route-top-7, and rows G5 to G7
+when release 1.1 took it up. Each row below is a fault that was shown with
+a concrete case, with the fix that the specification now carries and the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +144,7 @@ column "status" says whether that test or run has been made.
        what remains. The specification states the enable's timing under
        Clocks.
      - The sign-off setup and hold at SS and FF, which time the enable at
-       every gate (route-top-7).
+       every gate (release 1.1 run).
    * - G2
      - low
      - The floorplan had no place for the four partition gates, whose only
@@ -165,8 +163,48 @@ column "status" says whether that test or run has been made.
        lags its ``clk`` by the gate's delay. The change gains only if that
        offset and the derate on it stay within the 20 ps allowance.
      - The tree is balanced with one delay count for both clocks of a
-       partition, ahead of their shared branch, so the offset left is the
-       gate's delay against the difference of the partition's own
-       insertion delays of the two clocks.
+       partition, ahead of their shared branch. After the split the clk
+       pin has two cells and the clk_adapt pin the gate and one cell, and
+       the tree stage sizes the four together (G6).
      - The flat timing script's register offsets by clock and partition at
-       SS and FF (route-top-7).
+       SS and FF (release 1.1 run).
+   * - G5
+     - medium
+     - One delay count moves both of a partition's clocks together, so the
+       difference between its own clk_adapt and clk trees goes straight
+       into the offset between the levels. With a clk_adapt tree 30 ps
+       faster and the partition's clk mean at +14.6 ps, its clk_adapt
+       registers lead the top's by 30.4 ps at FF, and the outputs'
+       20 ps hold budget falls 10 ps short.
+     - The partition's clk_adapt tree is 16.8 ps deeper than its clk tree
+       at FF. The top sets the clk_adapt pin earlier by a third of that and
+       aims each partition's pair at the midpoint of the latest pair, so
+       that the rest is split either side of the top's registers. The flat
+       timing script checks the 20 ps for each clock's mean on its own.
+     - The flat timing script's offsets by clock and partition at FF
+       (release 1.1 run).
+   * - G6
+     - medium
+     - Nothing limits or checks the difference between a partition's two
+       clock pins. The partition is signed off with both at one time, its
+       timing model has no path between them, and flat timing read only
+       register means, so a 19 ps difference at FF with 1.2 ps of derate
+       on the cells after the split passes every check yet uses more than
+       the 20 ps allowance.
+     - The tree stage sizes the cells after the split to within 5 ps of
+       the aim at FF and stops otherwise. The flat timing script reads both
+       pins of every partition and fails above 18 ps at FF and 16 ps at
+       SS. Setup between the two clocks at SS is judged by flat setup at
+       SS in both modes, which times every such path with the real pins,
+       so no setup uncertainty was added to the partition.
+     - The tree stage's log and the flat timing script's pin figures
+       (release 1.1 run). The pin check was seen to fail on release 1.0's
+       netlists with its limit set below their 7 to 14 ps.
+   * - G7
+     - low
+     - The clock tree section still said that the ECO stage adds a BUFx4
+       ahead of the earlier pin of three partitions, against "no stage is
+       added after routing", and gave release 1.0's figures as the plan's.
+     - The ECO stage adds no clock stage, and the section gives the figures
+       of the release 1.1 run, with those of 1.0 named as such.
+     - None needed.

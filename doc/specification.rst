@@ -559,9 +559,24 @@ Floorplan
 The block is a strip between carrier recovery to the north and the FEC
 decoder to the south. Data enters on the north edge and leaves on the south
 edge in symbol order from west to east, and ``clk`` and ``rst_n`` enter at
-the north centre. The RTL was frozen at commit 3659ed8, and the sizes below
-come from its synthesis. They are the block's outline from then on, and the
-die area is a goal of the top's sign-off.
+the north centre. The partition's RTL was frozen at commit 3659ed8. Release
+1.1 changes the top's clock divider (Clocks) and the synthesis mapping, and
+the outline below follows from that synthesis. It is fixed for release 1.1:
+the floorplan stage derives it again on every run and stops if it comes out
+different. The die area is also a goal of the top's sign-off (at most
+67,530 um2, the outline of release 1.0).
+
+A partition is sized from its synthesized cell area with scan (5,122.8 um2)
+and its two regfiles (561.8 um2) at the 53% start utilization, which needs
+a core of 10,725.7 um2. At the aspect ratio of 1.2, snapped to 8 sites in x
+and 2 rows in y, the core is 113.616 x 94.500 um (10,736.7 um2, 52.9% at
+the start), and a 1.08 um margin on every side gives the die. The top's
+centre column holds the top's own logic and log SRAMs, whose 1,496.5 um2 of
+cells with scan and 1,404.5 um2 of macros need 5,473.6 um2 at 53%, or
+52.0 um across the partition and the two bands. The column is never
+narrower than 55 um, which was planned for the log SRAMs and the loop
+logic, so it stays at 55.296 um, as in release 1.0. The die is four
+partitions, two channels and the column, with the bands above and below.
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +585,8 @@ die area is a goal of the top's sign-off.
      - size
      - contents
    * - ``u_part0`` to ``u_part3``
-     - 127.0 x 106.4 um each, R0
-     - one partition each, 53.4% utilization at the start
+     - 115.776 x 96.660 um each, R0
+     - one partition each, 52.9% utilization at the start
    * - channels between ``u_part0`` and ``u_part1``, and ``u_part2`` and ``u_part3``
      - 5.2 um
      - no cells
@@ -580,13 +595,13 @@ die area is a goal of the top's sign-off.
      - phase loops, integrators, window counter, packets, logger, both log SRAMs flush with the column's sides and pins facing inward
    * - north and south bands
      - 4.3 um
-     - port buffers in slot order, repeaters of the ``loop_`` and ``adapt_`` nets
+     - port buffers in slot order, repeaters of the ``loop_`` and ``adapt_`` nets, and in the north band the clock branches with each partition's ``clk_adapt`` gate and the two cells after its split, at the x of its clock pins
    * - die
-     - 576.288 x 117.180 um (4.92:1), 67,529 um2
+     - 531.360 x 107.460 um (4.94:1), 57,100 um2
      -
 
-After routing (release run), a partition holds 56,298 cells, taps and fill
-not counted, which take 56.3% of its core, and the top holds 17,935 cells.
+The die of release 1.0 was 576.288 x 117.180 um (67,529 um2), with
+partitions of 127.0 x 106.4 um.
 
 Planned size
 ~~~~~~~~~~~~
@@ -678,7 +693,7 @@ Clocks
      - 1142.8 ps
      - every data path register, the window writer, the loop, packets and log
    * - ``clk_adapt``
-     - ICG on ``clk`` in the top, enable toggling
+     - five ICGs on ``clk`` in the top, one enable toggling
      - 2285.6 ps
      - SRAM read ports, engines, gradient send, tap integrators and broadcast, shadow taps
    * - shift
@@ -686,9 +701,25 @@ Clocks
      - 10 ns
      - scan chains; every clock gate is open
 
-``clk_adapt`` comes from an integrated clock gate whose enable is a register
+``clk_adapt`` comes from integrated clock gates whose enable is one register
 that toggles every cycle, so its rising edges fall on every other ``clk``
-edge and it is synchronous to ``clk``. Every transfer between the two clocks
+edge and it is synchronous to ``clk``. There are five gates with the same
+enable and the same test enable (``scan_en``). One drives the top's own
+``clk_adapt`` registers from the north centre. The other four stand one per
+partition in the north band, beside the partition's clock pins at the end
+of its ``clk`` branch. Both clocks of a partition therefore share the branch
+along the strip and differ only by the gate and the few cells and microns
+of wire after the split. With one gate at the root, as in
+release 1.0, each partition's ``clk`` and ``clk_adapt`` ran separate
+branches of about 240 ps at SS, and the 5% derate on the two of them took
+about 25 ps from the hold margin of the paths between the clocks inside the
+partition, more than the 20 ps that the partition allows between its clocks.
+
+The toggle register is a register of the top's balanced ``clk`` tree, so it
+is clocked with the top's registers, which is after the partition gates'
+clock pins by the partition's own insertion delay. The enable is a
+one-cycle path of ``clk`` to each gate's clock-gating check, with that
+difference in favour of hold and against setup. Every transfer between the two clocks
 is timed as a one-period path of ``clk``. A ``clk`` signal that ``clk_adapt``
 logic samples must hold through the cycle that ends at a ``clk_adapt`` edge.
 There is no asynchronous domain and no synchronizer.
@@ -720,15 +751,26 @@ those pins. Setup met at SS in the top's sign-off and in flat timing
 SS skew.
 
 Between its own two clocks the partition is signed off with its ``clk`` and
-``clk_adapt`` pins at one time and 20 ps allowed between them. The two
-branches to a partition are separate from the root on, so the 5% derate on
-them (about 25 ps for two branches of about 240 ps) uses more than that
-allowance unless the pins arrive together. The top's tree aligns the
-partitions' register means with its own, which leaves ``clk_adapt`` up to
-19 ps ahead of ``clk`` at the pins, because the partition's own ``clk`` tree
-is about 15 ps deeper than its ``clk_adapt`` tree. The top's ECO stage
-therefore delays the earlier pin of each partition by whole buffer stages
-until the two pins meet, the slow corner counting half.
+``clk_adapt`` pins at one time and 20 ps of hold allowed between them. Its
+own ``clk_adapt`` tree is 16.8 ps deeper than its ``clk`` tree at FF (30.4 ps
+at SS, release 1.1 partition views), so pins that arrive together would
+leave its ``clk_adapt`` registers 16.8 ps behind its ``clk`` registers, most
+of the 20 ps between the levels. The top therefore sets the ``clk_adapt``
+pin earlier than the ``clk`` pin by a third of that difference, 5.6 ps at FF,
+and spends the rest between the levels. The two pins share the branch up to
+the split. After it the ``clk`` pin has two buffers and the ``clk_adapt``
+pin the gate and one buffer, and the tree stage sizes these four cells in
+turn until the pins lie within 5 ps of that aim at FF, or stops. The derate
+acts on those cells alone, about 1 ps at FF and 4 ps at SS. The flat timing
+script reads both pins of every partition and fails above 18 ps at FF and
+16 ps at SS.
+
+The tree stage balances each partition as one group. One count of delay
+stages ahead of the shared branch is chosen so that the larger of the
+partition's two register offsets from the target is least, and the target
+at each corner is the latest midpoint of a partition's two means or of one
+of the top's trees. The global route stage measures the groups again on
+its routes and adds stages the same way. No stage is added after routing.
 
 Clock tree
 ~~~~~~~~~~
