@@ -8,29 +8,29 @@ iqse,bench_skew_range_y_milli,183
 iqse,bench_skew_x_milli,137
 iqse,bench_skew_y_milli,-93
 iqse,bench_symbols_per_cycle,16
-iqse,cell_area_um2,2220.15
-iqse,core_area_um2,65986.5
-iqse,die_area_um2,67529.4
+iqse,cell_area_um2,1934.36
+iqse,core_area_um2,55679.3
+iqse,die_area_um2,57099.9
 iqse,excepted_endpoints,0
 iqse,exceptions,1
-iqse,hold_slack_ns,0.008731
+iqse,hold_slack_ns,0.009373
 iqse,period_ns,1.1428
-iqse,power_mw,128.444
-iqse,setup_slack_ns,0.018739
-iqse,synth_cells,13430
-iqse,timed_endpoints,10501
-iqse,wire_length_um,206587
+iqse,power_mw,112.752
+iqse,setup_slack_ns,0.019684
+iqse,synth_cells,11338
+iqse,timed_endpoints,10513
+iqse,wire_length_um,160820
 iqse_partition,bench_cycles,12000
 iqse_partition,bench_symbols_per_cycle,4
-iqse_partition,cell_area_um2,6723.39
-iqse_partition,core_area_um2,13011.7
-iqse_partition,die_area_um2,13511.1
+iqse_partition,cell_area_um2,5514.45
+iqse_partition,core_area_um2,10736.7
+iqse_partition,die_area_um2,11190.9
 iqse_partition,excepted_endpoints,0
 iqse_partition,exceptions,1
-iqse_partition,hold_slack_ns,0.010146
+iqse_partition,hold_slack_ns,0.00944
 iqse_partition,period_ns,1.1428
-iqse_partition,power_mw,28.7657
-iqse_partition,setup_slack_ns,0.034685
-iqse_partition,synth_cells,54204
+iqse_partition,power_mw,25.0629
+iqse_partition,setup_slack_ns,0.032138
+iqse_partition,synth_cells,39092
 iqse_partition,timed_endpoints,17990
-iqse_partition,wire_length_um,190929
+iqse_partition,wire_length_um,144683
