@@ -46,7 +46,7 @@ Clock pin
 The chip's tree ends at the one ``clk`` pin. Inside the block the top's tree
 and each partition's own tree add the insertion delay, measured from the
 pin to the registers by the flat timing check on the final netlists and
-parasitics of both levels (route-top-8, ``make check-flat``):
+parasitics of both levels (release 1.1 run, ``make check-flat``):
 
 .. list-table::
    :header-rows: 1
@@ -55,15 +55,16 @@ parasitics of both levels (route-top-8, ``make check-flat``):
      - ``clk`` registers
      - ``clk_adapt`` registers
    * - SS
-     - 544.9 to 616.8 ps
-     - 576.5 to 706.4 ps
+     - 481.0 to 536.6 ps
+     - 485.7 to 554.3 ps
    * - FF
-     - 336.8 to 362.7 ps
-     - 336.9 to 445.2 ps
+     - 293.6 to 319.5 ps
+     - 282.7 to 329.1 ps
 
 The top's timing models carry the clock tree path of the top's registers
-alone (``min_clock_tree_path`` and ``max_clock_tree_path`` of 381.8 and
-614.3 ps at SS, 236.7 and 361.5 ps at FF): the partitions' own trees are
+alone (``min_clock_tree_path`` and ``max_clock_tree_path`` from 334.5 to
+613.8 ps at SS and from 205.9 to 330.8 ps at FF over both edges, release 1.1
+run): the partitions' own trees are
 inside their setup, hold and clock-to-output arcs.
 
 Reset
@@ -114,8 +115,9 @@ which gives two rows of feed points per rail across the strip. The top's
 drop is judged with exactly those points as sources: on every M9 strap, 20 um
 above and below the strip's middle line, with the VDD straps 40 um apart and
 each VSS strap 20 um from its VDD neighbours. With those points the top's
-sign-off reads 1.70% on VDD and 2.26% on VSS (route-top-8), and each
-partition 0.29%. Because M9 is thin, the drop grows with the distance from a
+sign-off reads 1.57% on VDD and 2.14% on VSS, and each partition 0.22% and
+0.28% (release 1.1 run, on its die of 531.360 x 107.460 um, whose 13 VDD
+and 14 VSS strap columns take 624 and 640 points). Because M9 is thin, the drop grows with the distance from a
 strap point to the nearest feed point: a sparser bump plan, or bumps that
 land off the straps, needs the drop analysis to be repeated with the chip's
 own points as sources (``[power] sources`` of the top's sign-off
@@ -123,8 +125,8 @@ configuration, written by ``scripts/feed_points.tcl``), and may leave less
 than the 0.5% that the specification's 3% budget keeps in hand.
 
 At the workload run's activity and the typical corner the top's sign-off
-reports 128.45 mW for the whole block and the partition's 28.8 mW for each
-copy (route-top-8 and the partition's clean sign-off). The SRAMs count as
+reports 112.75 mW for the whole block and the partition's 25.06 mW for each
+copy (release 1.1 run; 128.45 mW and 28.8 mW in release 1.0). The SRAMs count as
 1.2 mW per 128x64 and 1.5 mW per 256x64, the specification's estimates.
 
 SRAM views
@@ -143,15 +145,18 @@ Clocks between the levels
 -------------------------
 
 The partitions are hardened with their own clock trees. The top's tree must
-bring each partition's registers (the clock pin latency plus the partition's
-own insertion delay) within 20 ps of the top's registers, and each
-partition's ``clk`` and ``clk_adapt`` pins to the same time, which the
-top's ECO stage does by whole buffer stages. The partition's constraints
-add those 20 ps to the setup and hold uncertainty between ``clk`` and
+bring each partition's registers (the clock pin latency plus the
+partition's own insertion delay) within 20 ps of the top's registers at FF,
+for each of the two clocks. Each partition's ``clk_adapt`` comes from its
+own gate in the top, at the end of its ``clk`` branch, so both pins share
+the branch and the tree stage sets them a few ps apart by sizing the cells
+after the split (specification, Skew between the levels). The partition's
+constraints add 20 ps to the setup and hold uncertainty between ``clk`` and
 ``clk_adapt``. The budget protects hold, so it is judged at the fast corner
-by the flat timing check (``make check-flat``). The branches to the
-partitions are mostly wire and the top's tree mostly cells, so the slow
-corner's offsets differ and are reported only.
+by the flat timing check (``make check-flat``), which also reads both clock
+pins of every partition. The branches to the partitions are mostly wire and
+the top's tree mostly cells, so the slow corner's offsets differ and are
+reported only.
 
 Hand-off views
 --------------
@@ -173,8 +178,8 @@ Timing models against flat timing
 every port, with zero external delay against ``clk`` at the pin
 (``build/handoff/model_vs_flat.rpt``; run record "Timing model of the top
 against flat timing"). The models are optimistic: for single bits they
-promise up to 110 ps more setup slack and 357 ps more hold slack than flat
-timing at SS, and 71 and 186 ps at FF. There are three causes.
+promise up to 82 ps more setup slack and 331 ps more hold slack than flat
+timing at SS, and 54 and 169 ps at FF (release 1.1 run). There are three causes.
 ``write_timing_model`` leaves the 5% derate out of the arcs. A model has one
 clock-to-output arc a pin, taken from the longest path, so the outputs of
 symbols 3 and 4, whose answer multiplexer adds a short path from the
@@ -188,11 +193,10 @@ and sign off the chip's boundary with flat timing or with those margins.
 Open items
 ----------
 
-* The placed cell count is 243,127 against the statement's estimate of
-  about 117,000 (``signoff/pending``; specification, Planned size). Mapping
-  with the clock period in ABC shrinks a partition to 43,002 routed cells,
-  but also shrinks the outline that was fixed at RTL freeze (run record
-  "ABC mapping with the clock period").
+* The placed cell count is 180,377 against the statement's estimate of
+  about 117,000 (``signoff/pending``; specification, Planned size). What
+  separates the two is the arithmetic that the specification fixes, unit by
+  unit, and release 1.1 keeps the function of 1.0.
 * The SRAMs are the kit's stand-ins with typical views only, so the timing
   through them and the timing models are estimates.
 * The timing models are optimistic against flat timing (above).

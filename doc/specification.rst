@@ -7,8 +7,9 @@ to the north and the FEC decoder to the south. The chip has four copies of
 the block, and each copy takes eight of the 32 symbols that a polarization
 carries per cycle and adapts on them alone. The block runs at 875 MHz on
 ASAP7 with LVT and RVT cells (no SLVT) and 10 SRAMs. The statement of work
-estimates about 117,000 placed cells. The frozen RTL synthesizes to about
-230,000, and the planned size under Floorplan gives the breakdown.
+estimates about 117,000 placed cells. Release 1.1 synthesizes to 167,720 and
+routes to 180,377, and the planned size under Floorplan gives the
+breakdown.
 
 The block ``iqse`` holds four identical hardened partitions
 ``iqse_partition`` (``u_part0`` to ``u_part3`` from west to east) and a top
@@ -606,77 +607,74 @@ partitions of 127.0 x 106.4 um.
 Planned size
 ~~~~~~~~~~~~
 
-The block's planned size is the frozen RTL's synthesis, 4 x 54,204 +
-13,434 = 230,250 cells before placement, and about 243,000 after routing
-with hold buffers and the clock trees. The estimate of about 27,000 cells
-per partition and 9,000 in the top counted the arithmetic alone. The run
-record of the unit sizes breaks both levels down by unit, from a synthesis
-with the flow's settings that keeps the hierarchy, and sets each unit beside
-the plain cell count of its multipliers, adders and registers. The larger
-units of one partition are these.
+The block's planned size is release 1.1's synthesis, 4 x 39,094 + 11,344 =
+167,720 cells before placement, and 4 x 41,406 + 14,753 = 180,377 after
+routing with hold buffers and the clock trees (release 1.1 run). Release 1.0
+had 230,250 and 243,127, because its ABC map step was not given a delay
+target and mapped every cone for its own fastest delay. The estimate of
+about 27,000 cells per partition and 9,000 in the top counted the
+arithmetic alone. The run record of the unit sizes breaks both levels down
+by unit and sets each unit beside the plain cell count of its multipliers,
+adders and registers. Its figures come from a synthesis that keeps the
+hierarchy, where a unit mapped alone meets the delay target and is mapped
+for delay, so they add up to more than the flat netlist that the block is
+built from (58,295 against 39,094 for the partition). The larger units of
+one partition in release 1.1 are these.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - copies
-     - cells (flat netlist)
+     - cells of one copy, mapped alone
      - arithmetic of one copy
-     - plain count
+     - plain count of one copy
    * - rotator
      - 8
-     - 15,855
+     - 1,992
      - 4 multipliers 6x9, 2 adders 16 bit, 74 register bits
-     - 8,380
+     - 1,050
    * - filter
      - 4
-     - 24,339
+     - 7,123
      - 8 multipliers 10x7, 6 adders 18 and 19 bit, 224 register bits
-     - 11,240
+     - 2,810
    * - gradient engine
      - 1
-     - 4,660
+     - 3,856
      - 8 multipliers 6x7, 4 squares, 130 register bits
-     - 2,210
+     - 2,120
    * - gradient accumulators
      - 2
-     - 3,458
+     - 1,959
      - 10 accumulators 19 bit
-     - 2,160
-   * - other units
+     - 1,080
+   * - partition, flat netlist
      -
-     - 5,892
-     - window, slicers, phase detector, sender, shadow taps, outputs
-     - 3,610
-   * - partition
-     -
-     - 54,204
+     - 39,094
      -
      - 27,600
 
-Three causes account for the difference. The synthesis script maps each
-cone for its own fastest delay, because its ABC map step is not given the
-clock period. With the period written into the map step and without the
-Kogge-Stone adder map, the partition synthesizes to 40,853 cells and routes
-to 43,002 with every sign-off limit met, and the block to 187,455 placed
-cells. The partition then comes out about 17% smaller than the outline fixed
-at freeze, and in that one run the top missed setup by 2 ps and the
-partitions left the 20 ps between the levels at FF (run record "ABC mapping
-with the clock period"), so the frozen outline keeps the flow's mapping. The
-rotators and filters keep exact full-width sums, and the loop's pipeline
-registers are fixed by the 16-cycle latency. Twelve of the block's 32
-rotators recompute symbols that a neighbouring partition also rotates,
-which only a new interface between partitions could remove. The gradient engine
-is about 8% of a partition, so the engine count is not the main lever.
+What still separates the block from the estimate lies in the arithmetic
+that this specification fixes. The rotators and filters keep exact
+full-width sums, and the loop's pipeline registers are fixed by the
+16-cycle latency. Twelve of the block's 32 rotators recompute symbols that
+a neighbouring partition also rotates, which only a new interface between
+partitions could remove. The gradient engine builds its error energies
+with general multipliers, the two accumulators have an adder bank each
+although they never add in the same cycle, each of the sixteen tap
+integrators has its own subtractor, and every register that feeds a
+register or a port needs an inverter, because the kit's flops have only
+QN. Each of these is an RTL change that keeps the function, and release 1.1
+makes none of them.
 
-A partition is sized from its synthesized cell area with scan (6,340 um2)
-and its two regfiles (562 um2) at 53%. Its regfiles stand flush with its
-west edge, mirrored so that their pins face the logic, with a band for hold
-buffers along the pin edge. ``in_`` pins are on the north edge in slot
-order, ``out_`` pins on the south edge in symbol order, and the ``loop_``,
-``adapt_``, clock, reset and scan pins at the middle of the north edge.
-Partitions route on M1 to M5 with their supply on M5 straps. The top routes
-on M1 to M7 and builds its grid on M8 and M9.
+A partition's regfiles stand flush with its west edge, mirrored so that
+their pins face the logic, with a band for hold buffers along the pin edge.
+``in_`` pins are on the north edge in slot order, ``out_`` pins on the south
+edge in symbol order, and the ``loop_``, ``adapt_``, clock, reset and scan
+pins at the middle of the north edge. Partitions route on M1 to M5 with
+their supply on M5 straps. The top routes on M1 to M7 and builds its grid on
+M8 and M9.
 
 Clocks
 ------
@@ -738,7 +736,7 @@ registers. At FF the two levels must be within 20 ps of each other, which
 is what the partition's hold budgets assume (a top register's fastest
 clock-to-output of about 37 ps less 20 ps gives the 15 ps minimum input
 delay), and the flat timing script holds each partition's mean to it. At SS
-the partition's registers arrive up to 42.5 ps before the top's (release run),
+the partition's registers arrive up to 38.0 ps before the top's (release 1.1),
 because the branches to the partitions are mostly wire and the top's tree
 mostly cells, and the two scale differently between the corners. That skew
 shortens the top's share of every path into a partition and lengthens its
@@ -747,7 +745,7 @@ The top's own sign-off covers it instead, because it times each boundary
 path on the partition's timing model, which holds the partition's insertion
 delay behind its clock pins, with the real arrival of the top's clock at
 those pins. Setup met at SS in the top's sign-off and in flat timing
-(+17.9 ps, release run) is therefore the check that the budgets cover the
+(+19.7 ps, release 1.1) is therefore the check that the budgets cover the
 SS skew.
 
 Between its own two clocks the partition is signed off with its ``clk`` and
@@ -777,9 +775,8 @@ Clock tree
 
 Each partition has its own tree behind its ``clk`` and ``clk_adapt`` pins,
 and the top's tree drives those pins, its own registers and the log SRAMs.
-The ECO stage then adds one BUFx4 ahead of the earlier pin of ``u_part0``,
-``u_part1`` and ``u_part3``. From the ``clk`` port to the registers, with
-both levels' extracted parasitics (flat timing, release run):
+From the ``clk`` port to the registers, with both levels' extracted
+parasitics (flat timing), release 1.1 against release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -788,14 +785,46 @@ both levels' extracted parasitics (flat timing, release run):
      - ``clk`` registers
      - ``clk_adapt`` registers
      - partitions' register means from the top's
-   * - SS
+   * - SS, 1.1
+     - 481.0 to 536.6 ps, skew 55.6 ps
+     - 485.7 to 554.3 ps, skew 68.6 ps
+     - -38.0 to +15.5 ps (reported)
+   * - SS, 1.0
      - 544.9 to 616.8 ps, skew 71.9 ps
      - 576.5 to 706.4 ps, skew 129.9 ps
      - -42.5 to +28.0 ps (reported)
-   * - FF
+   * - FF, 1.1
+     - 293.6 to 319.5 ps, skew 26.0 ps
+     - 282.7 to 329.1 ps, skew 46.3 ps
+     - -10.8 to +11.0 ps (at most 20)
+   * - FF, 1.0
      - 336.8 to 362.7 ps, skew 25.9 ps
      - 336.9 to 445.2 ps, skew 108.3 ps
      - -9.1 to +14.6 ps (at most 20)
+
+The partitions' ``clk_adapt`` pins arrive 5.4 to 5.5 ps before their ``clk``
+pins at FF and 8.3 to 8.6 ps before at SS. Inside a partition, from its pins
+(the partition's routed database, with the driving cell at the pins), the
+insertion delay is the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, 1.1
+     - ``clk_adapt``, 1.1
+     - ``clk``, 1.0
+     - ``clk_adapt``, 1.0
+   * - SS
+     - 157.8 to 173.2 ps, mean 164.6 ps
+     - 188.7 to 222.1 ps, mean 209.3 ps
+     - 178.6 to 200.2 ps, mean 193.1 ps
+     - 198.4 to 225.9 ps, mean 218.5 ps
+   * - FF
+     - 91.1 to 102.1 ps, mean 96.2 ps
+     - 103.8 to 126.4 ps, mean 117.8 ps
+     - 104.7 to 117.6 ps, mean 112.6 ps
+     - 109.5 to 126.9 ps, mean 122.3 ps
 
 Reset
 -----
@@ -865,13 +894,19 @@ rows per rail, as the integration notes describe.
 .. list-table::
    :header-rows: 1
 
-   * - figure (release run)
-     - partition
-     - top
+   * - figure
+     - partition, 1.1
+     - top, 1.1
+     - partition, 1.0
+     - top, 1.0
    * - static drop, VDD and VSS
-     - 0.22% and 0.29% (at most 0.5%)
-     - 1.70% and 2.26% (at most 2.5%)
+     - 0.22% and 0.28% (at most 0.5%)
+     - 1.57% and 2.14% (at most 2.5%)
+     - 0.22% and 0.29%
+     - 1.70% and 2.26%
    * - power, typical corner, workload activity
+     - 25.1 mW
+     - 112.8 mW, the block
      - 28.8 mW
      - 128.4 mW
 

@@ -190,8 +190,58 @@ views are estimates.
      - +10.1 and +8.7 (sign-off), +5.1 (flat)
      - 0
      - 0 router
+   * - eco-drt1231
+     - iqse
+     - the ABC branch's routed top and its ECO, with release 1.1's DRT-1231 recovery: one net routed again, completed
+     - 15,447 and 26 ECO cells
+     - not signed off
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - 79 router, deck not run
+   * - release-1.1-partition
+     - iqse_partition
+     - synthesis at the delay target, outline sized again; GDS and sign-off (all but record)
+     - 41,406
+     - 5,514 (sign-off)
+     - +32.1 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0 router
+   * - release-1.1-top-dev
+     - iqse
+     - one clk_adapt gate per partition and pins set apart at the tree stage; GDS and sign-off (levels and record failed in that build); flat timing passes
+     - 14,752
+     - 1,934 (sign-off)
+     - +4.1 (sign-off and flat)
+     - 0
+     - +9.9 (sign-off), +7.3 (flat)
+     - 0
+     - 0 router
+   * - release-1.1-record
+     - both
+     - flow of 959685e on the release-1.1 partition, top from its floorplan with setup repaired to 25 ps at global route; SIGNOFF PASS at both levels with --record, every own check passes
+     - 41,406 and 14,753
+     - 5,514 and 1,934 (sign-off)
+     - +32.1 and +19.7 (sign-off and flat)
+     - 0
+     - +9.4 and +9.4 (sign-off), +6.1 (flat)
+     - 0
+     - 0 router
+   * - release-1.1
+     - both
+     - clean run at 959685e (netlists of release-1.1-record): SIGNOFF PASS at both levels and every own check, make handoff 18 passed
+     - 41,406 and 14,753
+     - 5,514 and 1,934 (sign-off)
+     - +32.1 and +19.7 (sign-off and flat)
+     - 0
+     - +9.4 and +9.4 (sign-off), +6.1 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,
-clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst and
-release_1.0.rst. Cell counts of the top are after detailed routing, without taps and fill.
+clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst,
+release_1.0.rst, eco_drt1231.rst and release_1.1.rst. Cell counts of the top are after detailed routing, without taps and fill.

@@ -169,3 +169,11 @@ It was not taken into release 1.0 for three reasons.
 
 The block therefore keeps the flow's mapping, and placed_cells stays in
 ``signoff/pending`` with this run as its best figure.
+
+Release 1.1
+-----------
+
+Release 1.1 took this work up with the outline sized again from the new
+synthesis, feed points for the new die, one ``clk_adapt`` gate per partition
+in place of the ECO's clock alignment, setup repaired to 25 ps at the top's
+global route and the ECO's DRT-1231 recovery (run record "Release 1.1").

@@ -12,8 +12,8 @@ This is the first clean run with the top's ECO stage, which aligns each
 partition's two clock pins. Both levels' final netlists are identical to
 those of route-top-8 (partition route-2 and the ECO on the clean run at
 54a8843), so the flow rebuilds its routed databases exactly from the
-committed files, and the route-top-8 pictures (runs/iqse_routed.png,
-runs/iqse_partition_routed.png) show this run's layout.
+committed files. The route-top-8 pictures that showed this run's layout
+were replaced by those of release 1.1 (run record "Release 1.1").
 
 Stage times
 -----------

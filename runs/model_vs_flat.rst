@@ -166,14 +166,56 @@ clock insertion is longer than the data path) and a late derate makes it
 more negative. It cannot help hold at the outputs, where the arc is the
 wrong path.
 
+Release 1.1
+-----------
+
+The clean run of release 1.1 at 959685e wrote this report from its own
+``make handoff``, with the same scripts:
+
+::
+
+    # iqse port slack: hand-off timing model against flat timing (ps)
+    # zero external delay against clk at the port; model - flat > 0 where the model is optimistic
+    corner group          kind   bits  setup flat    model diff max   hold flat    model diff max
+    SS     rst_n          input     1      1407.1   1437.6    +30.5      -416.7   -380.0    +36.7
+    SS     rx_overhead    input     1      1103.4   1149.9    +46.5      -402.9   -365.3    +37.6
+    SS     rx_valid       input     1      1063.7   1110.5    +46.8      -411.8   -374.8    +37.0
+    SS     rx_x           input   120      1210.1   1282.6    +72.5      -427.2   -390.8    +44.3
+    SS     rx_y           input   120      1170.0   1252.2    +82.2      -452.5   -417.8    +46.0
+    SS     fec_overhead   output    1       375.4    404.0    +28.6       631.7    695.5    +63.8
+    SS     fec_valid      output    1       426.8    451.8    +25.0       586.6    642.6    +56.0
+    SS     fec_x_dec      output   32       207.8    244.4    +36.6       626.3    687.2   +170.2
+    SS     fec_x_soft     output  128        80.6    123.2    +42.6       559.3    616.6   +331.0
+    SS     fec_y_dec      output   32       201.8    238.6    +36.8       590.4    649.6   +202.7
+    SS     fec_y_soft     output  128       170.7    209.1    +38.4       557.1    613.6   +239.0
+    FF     rst_n          input     1      1307.1   1324.3    +17.2      -269.3   -248.5    +20.8
+    FF     rx_overhead    input     1      1139.6   1169.0    +29.4      -263.0   -241.9    +21.1
+    FF     rx_valid       input     1      1103.2   1133.8    +30.6      -265.6   -244.9    +20.7
+    FF     rx_x           input   120      1177.9   1225.5    +47.6      -275.4   -253.9    +23.9
+    FF     rx_y           input   120      1144.3   1198.5    +54.2      -274.8   -251.0    +24.7
+    FF     fec_overhead   output    1       694.8    711.2    +16.4       355.3    388.4    +33.1
+    FF     fec_valid      output    1       719.8    734.8    +15.0       333.9    364.2    +30.3
+    FF     fec_x_dec      output   32       603.1    623.9    +20.8       366.3    401.4    +81.6
+    FF     fec_x_soft     output  128       548.9    572.2    +23.3       329.9    362.7   +168.9
+    FF     fec_y_dec      output   32       597.4    618.4    +21.0       345.5    379.6   +103.2
+    FF     fec_y_soft     output  128       588.6    610.0    +21.5       328.6    361.1   +125.8
+
+The causes above are those of the structure of the models and are
+unchanged. For single bits the model now promises up to 82 ps more setup
+slack and 331 ps more hold slack at SS, and 54 and 169 ps at FF. The
+largest hold difference is again on the outputs of symbols 3 and 4
+(``fec_x_soft``), whose answer multiplexer adds a short path from the
+partition beside the long one from the top's select register. No one-off
+trace was repeated on the 1.1 databases.
+
 What it means for the chip
 --------------------------
 
 The timing models are for planning. The chip's boundary paths should be
 signed off with flat timing (both levels' netlists and SPEF, as
 ``make check-flat`` reads them), or with the model and margins of at least
-the single-bit differences above: 110 ps of setup and 357 ps of hold at SS,
-71 ps and 186 ps at FF. A 5% late derate on the model's cell delays covers
+the single-bit differences above: in release 1.1, 82 ps of setup and 331 ps
+of hold at SS, 54 ps and 169 ps at FF (110, 357, 71 and 186 ps in 1.0). A 5% late derate on the model's cell delays covers
 the outputs' setup, but not the inputs' setup or the outputs' hold. The
 models are estimates in any case, because the SRAMs have typical views
 only.

@@ -9,6 +9,11 @@ change an output at the ports. The reasoning was done by reading the RTL,
 with two cycle counts measured in simulation (below); no tool proved any of
 them equivalent, and signoff counts them as survivors.
 
+Release 1.1 adds four clock gates to the top's RTL, which shifts the top's
+draw by one: the same write address mutant is top 28 there (function check
+of 959685e and the release 1.1 record run), and the partition's draw is
+unchanged. The scores are those of release 1.0 at both levels.
+
 .. list-table::
    :header-rows: 1
 

@@ -13,89 +13,100 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 
 ![iqse routed](runs/iqse_routed.png)
 
-**Release 1.0** is commit 530266f, and it is signed off. A `make signoff`
-from a fresh clone of 530266f with an empty `build/` gave SIGNOFF PASS at
-both levels and passed every own check, and `make handoff` then built and
-loaded every hand-off view (runs/release_1.0.rst). Later commits change
-only documents, run records and the text of `signoff/pending`. The block
-meets every sign-off limit. One target of the statement is missed, and it
-is not one that `signoff` checks: the block has 243,127 placed cells
-against about 117,000 (`signoff/pending`; cause and best attempt in the
-specification, Planned size). The figures below are from the release run
-unless a row names another.
+**Release 1.1** is commit 959685e, and it is signed off. A `make signoff`
+from a fresh clone of 959685e with an empty `build/` gave SIGNOFF PASS at
+both levels and passed every own check in 1 h 15 min, and `make handoff`
+then built and loaded every hand-off view (runs/release_1.1.rst). Later
+commits change only documents and run records. It is the
+implementation of release 1.0 made smaller: the synthesis maps to a delay
+target, the outline is sized again from that synthesis, and the adaptation
+clock comes from one gate per partition. The partition's RTL is the one
+frozen at commit 3659ed8, and the top's differs only in its clock divider,
+which has four more gates (specification, Clocks; design review, rows G1 to
+G7). The block's function is that of 1.0 bit for bit, and the same locked
+benches pass on it. Release 1.0 stays
+buildable from its own commit, 530266f, with `git checkout 530266f` and
+`make signoff` (runs/release_1.0.rst).
 
-**RTL freeze**: the RTL is frozen at commit 3659ed8, its last change. From
-then on an RTL change needs a reason from a report, a review or a failing
-test. **Outline**: from the frozen RTL's synthesis, each partition is 127.0 x
-106.4 um at 53.4% starting utilization, and the die is 576.288 x 117.180 um
-(4.92:1), `die_area_um2` 67,529, with 5.2 um channels. The die area is a goal
-of the top's locked limits (signoff/iqse.limits.toml).
+**Outline** (fixed for release 1.1; specification, Floorplan): each partition
+is 115.776 x 96.660 um at 52.9% starting utilization, and the die is 531.360 x
+107.460 um (4.94:1), 57,100 um2, with 5.2 um channels. The floorplan stage
+derives it from the synthesis and stops if it comes out different. The locked
+`die_area_um2` goal (at most 67,530, release 1.0's outline) still holds.
 
 ## Targets
 
 Figures are from the runs named, after routing and extraction. Those that
-rest on the SRAMs' typical-only views are estimates.
+rest on the SRAMs' typical-only views are estimates. The release 1.1
+figures are from the clean run at its commit (runs/release_1.1.rst), and
+1.0's from its own clean run (runs/release_1.0.rst).
 
-| target | required | measured | run |
-|---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +34.7 ps (SS), hold +10.1 ps (FF); top: setup +17.9 ps (SS), hold +8.7 ps (FF) | release run, sign-off of both levels |
-| flat timing, both levels | met in both modes at SS and FF | setup +17.9 ps (SS); hold +31.9 ps (SS), +5.1 ps (FF) | release run, `make check-flat` |
-| skew between the levels | partition registers within 20 ps of the top's at FF | -9.1 to +14.6 ps on both clocks | release run, `make check-flat` |
-| placed cells | about 117,000 | **missed**: 4 x 56,298 + 17,935 = 243,127 after routing (taps and fill not counted); 187,455 with ABC mapping at the clock period, not released | release run; runs/unit_sizes.rst, runs/abc_period.rst |
-| SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | placement |
-| SLVT instances | 0 | 0 in every netlist and database | `make check-vt` |
-| symbols per cycle | 16 | 16 | `signoff`, bench, workload |
-| phase loop latency | at most 16 cycles | 16 | `signoff`, bench, loop_latency |
-| skew readout | within 0.03 symbol, for skews up to 0.2 | +0.137 and -0.093 for +0.150 and -0.100; +0.002 and 0.000 for 0; -0.186 and +0.183 for -0.200 and +0.200 | `signoff`, bench, skew and skew_range |
-| outline | strip about 5:1 | 576.288 x 117.180 um (4.92:1) | placement |
-| partition utilization | 53% at start | 53.4% at start, 56.3% routed | partition sign-off |
-| channels between partitions | at most 10 um | 5.2 um | floorplan |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.22% VDD and 0.29% VSS; top 1.70% VDD and 2.26% VSS, fed at 16 um bumps on a 40 um grid per rail | sign-off at both levels |
-| scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | `make check-scan` |
-| mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100%; the four survivors in runs/mutant_survivors.rst | `signoff`, mutants |
-| coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels (27 and 29 checks), every own check passed, from an empty `build/` at 530266f in 2 h 13 min | runs/release_1.0.rst |
+| target | required | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +32.1 ps (SS), hold +9.4 ps (FF); top: setup +19.7 ps (SS), hold +9.4 ps (FF) | partition +34.7 and +10.1 ps; top +17.9 and +8.7 ps | sign-off of both levels |
+| flat timing, both levels | met in both modes at SS and FF | setup +19.7 ps (SS); hold +12.7 ps (SS), +6.1 ps (FF) | +17.9 ps; +31.9 and +5.1 ps | `make check-flat` |
+| skew between the levels | partition registers within 20 ps of the top's at FF | -10.8 to +11.0 ps on both clocks; each partition's clock pins 5.5 ps apart | -9.1 to +14.6 ps | `make check-flat` |
+| placed cells | about 117,000 | **missed**: 4 x 41,406 + 14,753 = 180,377 after routing (taps and fill not counted) | 243,127 | run records; runs/unit_sizes.rst |
+| outline | strip about 5:1 | 531.360 x 107.460 um (4.94:1), 57,100 um2 (goal: at most 67,530) | 576.288 x 117.180 um (4.92:1), 67,529 um2 | `signoff`, goals |
+| partition utilization | 53% at start | 52.9% at start, 57.0% routed | 53.4% and 56.3% | floorplan, partition sign-off |
+| channels between partitions | at most 10 um | 5.2 um | 5.2 um | floorplan |
+| power (estimate) | none stated | 112.8 mW the block, 25.1 mW a partition, typical corner, workload | 128.4 and 28.8 mW | `signoff`, power |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.22% VDD and 0.28% VSS; top 1.57% VDD and 2.14% VSS, fed at 16 um bumps on a 40 um grid per rail | 0.22 and 0.29%; 1.70 and 2.26% | sign-off at both levels |
+| SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | the same | placement |
+| SLVT instances | 0 | 0 in every netlist and database (23 files) | 0 | `make check-vt` |
+| symbols per cycle | 16 | 16 | 16 | `signoff`, bench, workload |
+| phase loop latency | at most 16 cycles | 16 | 16 | `signoff`, bench, loop_latency |
+| skew readout | within 0.03 symbol, for skews up to 0.2 | +0.137 and -0.093 for +0.150 and -0.100; +0.002 and 0.000 for 0; -0.186 and +0.183 for -0.200 and +0.200 | the same | `signoff`, bench, skew and skew_range |
+| scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | the same | `make check-scan` |
+| mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100%; the four survivors in runs/mutant_survivors.rst | the same | `signoff`, mutants |
+| coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | the same | `signoff`, coverage, in CI |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels (27 and 29 checks) and every own check, from an empty `build/` at 959685e in 1 h 15 min | SIGNOFF PASS at both levels and every own check, at 530266f in 2 h 13 min | runs/release_1.1.rst, runs/release_1.0.rst |
 
-The placed cell count is about twice the estimate. The unit sizes record
-(runs/unit_sizes.rst) breaks the frozen RTL down by unit beside what each
-unit's arithmetic needs. Most of the difference is the exact full-width
-arithmetic of the rotators and filters, and a synthesis script whose ABC
-map step is not given the clock period. With the period, and without the
-Kogge-Stone adder map, a branch routed the block to 187,455 cells
-(runs/abc_period.rst); it is not in the release, because the partitions
-then come out 17% smaller than the outline fixed at RTL freeze, its top
-missed setup by 2 ps, and its partitions left the 20 ps between the levels
-at FF.
+The placed cell count is about one and a half times the estimate. The unit
+sizes record (runs/unit_sizes.rst) breaks both levels down by unit beside
+what each unit's arithmetic needs. Release 1.1 removed the largest cause,
+a synthesis script whose ABC map step was given no delay target, together
+with the Kogge-Stone adder map. What remains is the arithmetic that the
+specification fixes: exact full-width sums, the loop's pipeline registers,
+rotators that repeat a neighbour's work, general multipliers for squares,
+and separate adders for each accumulator and integrator. Each is an RTL
+change, and release 1.1, whose function is that of 1.0, makes none of them.
 
 ## Closed and open
 
-Closed in release 1.0: timing at both levels and across them at SS and FF,
-port budgets, slew and capacitance, the power grid and static drop, DRC,
-LVS as `signoff` runs it on ASAP7 (wires traced to the cells' pins, no
-device extraction), scan flush, four-state, Vt and the floorplan targets,
-the bench with bit-exact comparison against the reference model, the skew
-readout at zero and at both ends of the range, and the hand-off views
-(`make handoff`).
+Closed in release 1.1, as in 1.0: timing at both levels and across them at
+SS and FF, port budgets, slew and capacitance, the power grid and static
+drop, DRC, LVS as `signoff` runs it on ASAP7 (wires traced to the cells'
+pins, no device extraction), scan flush, four-state, Vt and the floorplan
+targets, the bench with bit-exact comparison against the reference model,
+the skew readout at zero and at both ends of the range, and the hand-off
+views (`make handoff`). New in 1.1: the outline sized from a synthesis
+mapped to a delay target, one `clk_adapt` gate per partition with the two
+clock pins set apart by construction at the tree stage and checked in flat
+timing, and an ECO stage that recovers from DRT-1231 by itself
+(runs/eco_drt1231.rst).
 
 Open:
 
 - placed cells, as above;
 - the SRAMs are the kit's stand-ins with typical views only, so timing
   through them and the timing models are estimates;
-- the top's timing models are optimistic against flat timing, by up to
-  110 ps of setup and 357 ps of hold on single bits at SS; the causes are
-  the derate, one arc an output pin taken from the longest path, and
-  input constraints that ignore the transition (runs/model_vs_flat.rst);
+- the top's timing models are optimistic against flat timing, for the causes
+  traced in runs/model_vs_flat.rst (the derate, one arc an output pin taken
+  from the longest path, and input constraints that ignore the transition);
+  for single bits by up to 82 ps of setup and 331 ps of hold at SS in
+  release 1.1;
 - four mutants survive the benches; by reasoning from the RTL none of them
   can change an output, but no tool proved it (runs/mutant_survivors.rst);
 - no ATPG pattern set has been made;
 - the lock check has nothing to compare in a clone away from the locked
-  copy, so it was not applicable in the release runs; in the working tree,
-  with the release's limits files, both levels' lock checks passed (2 of 2
-  each);
-- the ECO stage's detailed route can stop with DRT-1231 on a changed design
-  (seen on the ABC branch, which recovers by routing every net again); the
-  released design does not meet it.
+  copy, so it was not applicable in the release runs; in the working tree
+  the lock check passed (46 locked files, benches and cases included);
+- the flow's stages hold both corners in one session, where OpenSTA mixes a
+  generated clock's source latency across corners, so in those sessions
+  the partitions' `clk_adapt` gates pass `clk` and their ports are timed at
+  one `clk` period (constraints, `iqse.func.sdc`); sign-off, flat timing
+  and the hand-off views read the real generated clocks.
 
 ## Layout of the repository
 
@@ -147,9 +158,10 @@ project's own checks, and fails if any of them fails:
 | Vt | `make check-vt` | no SLVT cell in any netlist or database |
 | floorplan | `make check-floorplan` | utilization at start, keep-outs, pin sides and order, macro orientation, chains, layers |
 
-A full `make signoff` from a clean clone took 2 h 20 min at commit e083ed5
-(runs/clean_signoff_e083ed5.rst), and 2 h 22 min at e1eca8b and 2 h 13 min
-at 530266f (runs/release_1.0.rst).
+A full `make signoff` from a clean clone took 1 h 15 min at 959685e, release
+1.1 (runs/release_1.1.rst), on a machine that ran nothing else, and 2 h 13 to
+2 h 22 min for release 1.0's larger design (runs/release_1.0.rst,
+runs/clean_signoff_e083ed5.rst).
 
     make handoff
 
