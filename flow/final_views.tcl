@@ -20,8 +20,10 @@ foreach clock {clk clk_adapt} {
     puts [format "views: %s %s mean insertion %.1f ps" $corner $clock [mean_clock_arrival $clock $corner]]
 }
 
+# The timing model's pins and clock tree arcs, whose data arcs
+# scripts/timing_model.py then takes from flat timing
 set views $out_dir/final
-write_timing_model -library_name ${design}_$corner_lower($corner) -cell_name $design $views/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner_lower($corner) -cell_name $design $views/skeleton/$design.$corner.lib
 if {$corner eq [lindex $corners 0]} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -11,32 +11,44 @@ HANDOFF_TOP := $(addprefix $(HT)/iqse.,gds lef SS.lib FF.lib TT.lib v spef func.
 handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF)/model_vs_flat.rpt
 	tclsh scripts/check_handoff.tcl
 
-# The top's timing model against flat timing at its ports, SS and FF: a
-# record of the differences, which judges nothing (scripts/model_vs_flat.tcl)
+# Both levels' timing models against flat timing at every port bit, in both
+# modes, at every corner and for each clock port: the comparison fails on a
+# bit where a model is optimistic (scripts/model_vs_flat.tcl and .py)
 MODEL_TABLES := $(HANDOFF)/model_vs_flat
-$(HANDOFF)/model_vs_flat.rpt: $(HT)/iqse.SS.lib $(HT)/iqse.FF.lib $(T)/6_final.odb $(P)/6_final.odb \
-		scripts/model_vs_flat.tcl scripts/model_vs_flat.py
+$(HANDOFF)/model_vs_flat.rpt: $(addprefix $(HP)/iqse_partition.,SS.lib FF.lib TT.lib) $(addprefix $(HT)/iqse.,SS.lib FF.lib TT.lib) \
+		$(T)/6_final.odb $(P)/6_final.odb scripts/model_vs_flat.tcl scripts/model_vs_flat.py scripts/boundary.tcl \
+		scripts/port_timing.tcl scripts/sessions.sh
 	@mkdir -p $(MODEL_TABLES)
-	@set -e; for session in flat model; do for corner in SS FF; do \
-		SESSION=$$session CORNER=$$corner OUT=$(MODEL_TABLES)/$${session}_$$corner.txt \
-			sta -no_init -exit scripts/model_vs_flat.tcl > $(MODEL_TABLES)/$${session}_$$corner.log 2>&1 \
-			|| { tail -5 $(MODEL_TABLES)/$${session}_$$corner.log; exit 1; }; \
-	done; done
-	python3 scripts/model_vs_flat.py $(MODEL_TABLES) $@
+	@for corner in SS FF TT; do \
+		echo "$(MODEL_TABLES)/boundary.$$corner.log CORNER=$$corner MODEL=$(HP)/iqse_partition.$$corner.lib OUT=$(MODEL_TABLES)/boundary.$$corner.txt"; \
+	done | sh scripts/sessions.sh scripts/boundary.tcl 3
+	@for session in flat model; do for mode in func shift; do for corner in SS FF TT; do \
+		for condition in sdc slow; do \
+			name=top.$$session.$$mode.$$corner.clk.$$condition; \
+			echo "$(MODEL_TABLES)/$$name.log LEVEL=top SESSION=$$session MODE=$$mode CORNER=$$corner CLOCK=clk CONDITION=$$condition MODEL=$(HT)/iqse.$$corner.lib OUT=$(MODEL_TABLES)/$$name.txt"; \
+		done; \
+		for clock in clk clk_adapt; do for condition in sdc slow top; do \
+			name=partition.$$session.$$mode.$$corner.$$clock.$$condition; \
+			echo "$(MODEL_TABLES)/$$name.log LEVEL=partition SESSION=$$session MODE=$$mode CORNER=$$corner CLOCK=$$clock CONDITION=$$condition MODEL=$(HP)/iqse_partition.$$corner.lib BOUNDARY=$(MODEL_TABLES)/boundary.$$corner.txt OUT=$(MODEL_TABLES)/$$name.txt"; \
+		done; done; \
+	done; done; done | sh scripts/sessions.sh scripts/model_vs_flat.tcl 12
+	python3 scripts/model_vs_flat.py $@ $(MODEL_TABLES)
 
 # The views that are there, without building any
 check-handoff:
 	tclsh scripts/check_handoff.tcl
 
 # partition
-# One session a corner writes that corner's timing model, and the first
-# one also the abstract and the netlist.
-$(addprefix $(HP)/iqse_partition.,lef v SS.lib FF.lib TT.lib) &: $(P)/6_final.odb $(KIT)/.done \
+# The timing models are those of the final views, and one session writes
+# the abstract and the netlist.
+$(addprefix $(HP)/iqse_partition.,lef v) &: $(P)/6_final.odb $(KIT)/.done \
 		$(call stamp,handoff_partition,flow/handoff.tcl $(ROUTE_COMMON))
 	@mkdir -p $(HP)
 	$(call run,LEVEL=partition CORNER=SS $(OPENROAD) flow/handoff.tcl,$(HP)/SS.log)
-	$(call run,LEVEL=partition CORNER=FF $(OPENROAD) flow/handoff.tcl,$(HP)/FF.log)
-	$(call run,LEVEL=partition CORNER=TT $(OPENROAD) flow/handoff.tcl,$(HP)/TT.log)
+
+$(HP)/iqse_partition.%.lib: $(P)/final/iqse_partition.lef
+	@mkdir -p $(HP)
+	cp $(P)/final/iqse_partition.$*.lib $@
 
 $(HP)/iqse_partition.%.sdc: $(P)/6_final.odb $(KIT)/.done $(STAMPS)/handoff_partition.sha
 	@mkdir -p $(HP)
@@ -51,12 +63,24 @@ $(HP)/iqse_partition.spef: $(P)/6_final.odb
 	cp $(P)/6_final.spef $@
 
 # top
+# One session a corner writes the skeleton of that corner's timing model,
+# and the first one also the abstract and the netlist. The models' arcs come
+# from flat timing of both levels in both modes.
 $(addprefix $(HT)/iqse.,lef v SS.lib FF.lib TT.lib) &: $(T)/6_final.odb $(ROUTE_TOP_VIEWS) \
-		$(call stamp,handoff_top,flow/handoff.tcl $(ROUTE_TOP_COMMON))
-	@mkdir -p $(HT)
+		$(call stamp,handoff_top,flow/handoff.tcl $(MODEL_SCRIPTS) $(ROUTE_TOP_COMMON))
+	@mkdir -p $(HT)/characterise
 	$(call run,LEVEL=top CORNER=SS $(OPENROAD) flow/handoff.tcl,$(HT)/SS.log)
 	$(call run,LEVEL=top CORNER=FF $(OPENROAD) flow/handoff.tcl,$(HT)/FF.log)
 	$(call run,LEVEL=top CORNER=TT $(OPENROAD) flow/handoff.tcl,$(HT)/TT.log)
+	@for mode in func shift; do for corner in SS FF TT; do \
+		name=$(HT)/characterise/$$mode.$$corner.clk; \
+		echo "$$name.log LEVEL=top MODE=$$mode CORNER=$$corner CLOCK=clk OUT=$$name.txt"; \
+	done; done | sh scripts/sessions.sh scripts/characterise.tcl 6
+	@for corner in SS FF TT; do \
+		python3 scripts/timing_model.py --skeleton $(HT)/skeleton/iqse.$$corner.lib \
+			--library iqse_$$(echo $$corner | tr A-Z a-z) $(MODEL_DERATES) \
+			--out $(HT)/iqse.$$corner.lib $(HT)/characterise/*.$$corner.*.txt || exit 1; \
+	done
 
 $(HT)/iqse.%.sdc: $(T)/6_final.odb $(ROUTE_TOP_VIEWS) $(STAMPS)/handoff_top.sha
 	@mkdir -p $(HT)
@@ -86,12 +110,19 @@ pins on M5 and VDD and VSS on the M9 straps. write_abstract_lef obstructs
 every layer that the top uses, so M8 and M9 are obstructed over the whole
 core, the M9 supply pins included, and the M8 straps are not pins.
 
-Timing models. The SS, FF and TT models are estimates, because the SRAMs
-have a typical Liberty view only, which every corner uses (derated by 10%
-in the SDC). The models list VDD and VSS as plain input pins of zero
-capacitance, not as pg_pin. The partition's models are written without a
-driving cell on the clock ports, and so are the top's on clk: the chip's
-clock tree drives it. Both levels' data inputs are driven through a BUFx2.
+Timing models. Each level's SS, FF and TT model is written by
+scripts/timing_model.py from flat timing of that level's final netlists
+and parasitics in both modes, with the pins, capacitances and clock tree
+arcs that write_timing_model gives. Setup and hold checks hold the 5%
+derates of the block's sign-off. Each output has two clock-to-output arcs,
+one from the late paths and one from the early ones, each divided by the
+5% derate of its side, so that an analysis with 5% derates on cell delays
+times them as flat timing does. Every arc is a table over the clock pin's
+transition and the data pin's transition or the output's load. The models
+are estimates, because the SRAMs have a typical Liberty view only, which
+every corner uses (derated by 10% in the SDC). VDD and VSS are plain input
+pins of zero capacitance, not pg_pin. model_vs_flat.rpt compares every
+model with flat timing at every port bit.
 
 Netlists. The top's netlist instantiates module iqse_partition four times,
 and the partition's netlist defines it, so the two are read together for
@@ -127,7 +158,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_PARTITION) $(HANDOFF_TOP)
 			case $$file in \
 				*.gds) writer="flow/gds.py ($(FLOW)/$$level/6_final.gds), copied" ;; \
 				*.lef) writer="flow/handoff.tcl, write_abstract_lef" ;; \
-				*.lib) writer="flow/handoff.tcl, write_timing_model at $$(basename $$file .lib | sed 's/.*\.//'), estimate" ;; \
+				*.lib) writer="scripts/timing_model.py at $$(basename $$file .lib | sed 's/.*\.//'), estimate" ;; \
 				*.v) writer="flow/handoff.tcl, write_verilog -include_pwr_gnd" ;; \
 				*.spef) writer="$$(test $$level = top && echo flow/finish_top.tcl || echo flow/finish.tcl) ($(FLOW)/$$level/6_final.spef), copied" ;; \
 				*.sdc) writer="flow/handoff.tcl, write_sdc of $$(basename $$file .sdc | sed 's/.*\.//') mode" ;; \

@@ -5,8 +5,10 @@ source flow/clocked.tcl
 set handoff_dir build/handoff/$level
 file mkdir $handoff_dir
 
-# A timing model is written at one corner a session, because with several
-# corners loaded the fast model takes the slow delays. The SDC of a mode is
+# The top's timing model is written at one corner a session, because with
+# several corners loaded the fast model takes the slow delays, and is the
+# skeleton whose data arcs scripts/timing_model.py takes from flat timing.
+# The partition's models are those of its final views. The SDC of a mode is
 # resolved at both sign-off corners, as the flow's own sessions resolve it.
 if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
@@ -33,8 +35,11 @@ if {[info exists mode]} {
     # written, so that the model holds no assumed clock buffer.
     set ::writing_views 1
     read_sdc $sdc
-    write_timing_model -library_name ${design}_$corner_lower($corner) -cell_name $design \
-        $handoff_dir/$design.$corner.lib
+    if {$level eq "top"} {
+        file mkdir $handoff_dir/skeleton
+        write_timing_model -library_name ${design}_$corner_lower($corner) -cell_name $design \
+            $handoff_dir/skeleton/$design.$corner.lib
+    }
 
     # abstract and netlist
     if {$corner eq [lindex $corners 0]} {

@@ -43,10 +43,25 @@ $(P)/6_final.gds: $(P)/6_final.odb $(PARTITION_LEFS) $(PARTITION_GDS_INPUTS) $(c
 		-rd lefs="$(abspath $(PARTITION_LEFS))" -rd gds="$(PARTITION_GDS_INPUTS)",$(P)/6_final_gds.log)
 	@tail -n3 $(P)/6_final_gds.log
 
-# Views of the routed partition, one corner a session
+# Views of the routed partition: the abstract, and the timing model at each
+# corner, whose pins come from write_timing_model (one corner a session) and
+# whose arcs from flat timing of the final netlist and parasitics in both
+# modes, against each clock port
+MODEL_SCRIPTS := scripts/characterise.tcl scripts/port_timing.tcl scripts/timing_model.py scripts/sessions.sh
+# the SDC's derates, which the models' delay arcs leave to the reading analysis
+MODEL_DERATES := --late-derate 1.05 --early-derate 0.95
 $(P)/final/iqse_partition.lef: $(P)/6_final.odb $(KIT)/.done \
-		$(call stamp,partition_final_views,flow/final_views.tcl $(ROUTE_COMMON))
-	@mkdir -p $(P)/final
+		$(call stamp,partition_final_views,flow/final_views.tcl $(MODEL_SCRIPTS) $(ROUTE_COMMON))
+	@mkdir -p $(P)/final/skeleton $(P)/final/characterise
 	$(call run,LEVEL=partition CORNER=SS $(OPENROAD) flow/final_views.tcl,$(P)/final/SS.log)
 	$(call run,LEVEL=partition CORNER=FF $(OPENROAD) flow/final_views.tcl,$(P)/final/FF.log)
 	$(call run,LEVEL=partition CORNER=TT $(OPENROAD) flow/final_views.tcl,$(P)/final/TT.log)
+	@for mode in func shift; do for corner in SS FF TT; do for clock in clk clk_adapt; do \
+		name=$(P)/final/characterise/$$mode.$$corner.$$clock; \
+		echo "$$name.log LEVEL=partition MODE=$$mode CORNER=$$corner CLOCK=$$clock OUT=$$name.txt"; \
+	done; done; done | sh scripts/sessions.sh scripts/characterise.tcl 12
+	@for corner in SS FF TT; do \
+		python3 scripts/timing_model.py --skeleton $(P)/final/skeleton/iqse_partition.$$corner.lib \
+			--library iqse_partition_$$(echo $$corner | tr A-Z a-z) $(MODEL_DERATES) \
+			--out $(P)/final/iqse_partition.$$corner.lib $(P)/final/characterise/*.$$corner.*.txt || exit 1; \
+	done

@@ -1,20 +1,33 @@
 #!/usr/bin/env python3
-"""Compare the port slacks of iqse's hand-off timing model with flat timing.
+"""Compare the port slacks of both levels' timing models with flat timing.
 
-Reads the tables that scripts/model_vs_flat.tcl writes (flat_CORNER.txt and
-model_CORNER.txt in one folder, for SS and FF) and writes, for each corner
+Reads the tables that scripts/model_vs_flat.tcl writes into a folder,
+LEVEL.SESSION.MODE.CORNER.CLOCK.CONDITION.txt, pairs each model table with
+its flat one and writes, for each level, mode, corner, clock port, condition
 and port group, the worst setup and hold slack of each session and the
-largest difference of any port bit (model less flat: positive where the
-model is optimistic). The comparison is a record and judges nothing, but it
-fails (status 2) on a missing table, an unparsed line, a port that only one
-session has, or a port with a path in one session only.
+largest and smallest difference of any bit (model less flat: positive where
+the model is optimistic). A bit fails where the model is optimistic by more
+than 1.0 ps, or has no path where flat timing has one, and at SS where it
+is pessimistic by more than 50 ps. With several folders, each labelled, the
+report gives their columns side by side and judges them all. Exits with
+status 1 on a failing bit and 2 on a missing table, an unparsed line or a
+port that one table lacks.
+
+usage: model_vs_flat.py REPORT TABLE_FOLDER | REPORT LABEL=TABLE_FOLDER...
 """
 
 import re
 import sys
 from pathlib import Path
 
-CORNERS = ("SS", "FF")
+OPTIMISM = 1.0
+PESSIMISM_SS = 50.0
+EXPECTED = {
+    "partition": [(mode, corner, clock, condition) for mode in ("func", "shift") for corner in ("SS", "FF", "TT")
+                  for clock in ("clk", "clk_adapt") for condition in ("sdc", "slow", "top")],
+    "top": [(mode, corner, "clk", condition) for mode in ("func", "shift") for corner in ("SS", "FF", "TT")
+            for condition in ("sdc", "slow")],
+}
 
 
 def fail(message):
@@ -42,7 +55,7 @@ def read_table(path):
                     values.append(float(field))
                 except ValueError:
                     fail(f"{path} line {number} not understood: {line!r}")
-        ports[fields[0]] = (fields[1], values[0], values[1])
+        ports[fields[0]] = (fields[1], values)
     if not ports:
         fail(f"{path} lists no port")
     return ports
@@ -52,46 +65,103 @@ def group_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
+def compare(folder, label, misses):
+    """Rows keyed by level, mode, corner, clock, condition, group and kind."""
+    rows_out = {}
+    compared = 0
+    prefix = f"{label} " if label else ""
+    for level, cases in EXPECTED.items():
+        for mode, corner, clock, condition in cases:
+            name = f"{mode}.{corner}.{clock}.{condition}.txt"
+            flat = read_table(folder / f"{level}.flat.{name}")
+            model = read_table(folder / f"{level}.model.{name}")
+            if set(flat) != set(model):
+                fail(f"{folder}: {level} {name} ports differ: {sorted(set(flat) ^ set(model))[:5]}")
+            groups = {}
+            for port, (kind, values) in flat.items():
+                groups.setdefault((group_of(port), kind), []).append((port, values, model[port][1]))
+            for (group, kind), rows in groups.items():
+                cells = []
+                extra = 0
+                timed = False
+                for check, check_name in enumerate(("setup", "hold")):
+                    pairs = []
+                    for port, flat_values, model_values in rows:
+                        where = f"{prefix}{level} {mode} {corner} {clock} {condition} {port} {check_name}"
+                        if flat_values[check] is None:
+                            extra += model_values[check] is not None
+                            continue
+                        if model_values[check] is None:
+                            misses.append(f"{where}: no path in the model, {flat_values[check]:.1f} ps flat")
+                            continue
+                        difference = model_values[check] - flat_values[check]
+                        pairs.append((flat_values[check], model_values[check], difference))
+                        compared += 1
+                        if difference > OPTIMISM:
+                            misses.append(f"{where}: model {model_values[check]:.1f} ps, flat {flat_values[check]:.1f} ps, "
+                                          f"optimistic by {difference:.1f} ps")
+                        elif corner == "SS" and -difference > PESSIMISM_SS:
+                            misses.append(f"{where}: model {model_values[check]:.1f} ps, flat {flat_values[check]:.1f} ps, "
+                                          f"pessimistic by {-difference:.1f} ps")
+                    if not pairs:
+                        cells += ["none", "none", "-", "-"]
+                        continue
+                    timed = True
+                    cells += [f"{min(pair[0] for pair in pairs):.1f}", f"{min(pair[1] for pair in pairs):.1f}",
+                              f"{max(pair[2] for pair in pairs):+.1f}", f"{min(pair[2] for pair in pairs):+.1f}"]
+                if timed or extra:
+                    rows_out[(level, mode, corner, clock, condition, group, kind)] = (len(rows), cells, extra)
+    if not compared:
+        fail(f"{folder}: no bit compared")
+    return rows_out, compared
+
+
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: model_vs_flat.py TABLE_FOLDER REPORT")
-    folder, report = Path(sys.argv[1]), Path(sys.argv[2])
-    out = ["# iqse port slack: hand-off timing model against flat timing (ps)",
-           "# zero external delay against clk at the port; model - flat > 0 where the model is optimistic",
-           f"{'corner':6} {'group':14} {'kind':6} {'bits':>4}  {'setup flat':>10} {'model':>8} {'diff max':>8}"
-           f"  {'hold flat':>10} {'model':>8} {'diff max':>8}"]
-    for corner in CORNERS:
-        flat = read_table(folder / f"flat_{corner}.txt")
-        model = read_table(folder / f"model_{corner}.txt")
-        if set(flat) != set(model):
-            fail(f"{corner} ports differ: "
-                     f"{sorted(set(flat) ^ set(model))[:5]}")
-        groups = {}
-        for port in flat:
-            kind, *values = flat[port]
-            _, *model_values = model[port]
-            for check in range(2):
-                if (values[check] is None) != (model_values[check] is None):
-                    fail(f"{corner} {port} has a {('setup', 'hold')[check]} path "
-                             f"in one session only")
-            groups.setdefault((group_of(port), kind), []).append((values, model_values))
-        for (group, kind), rows in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
-            cells = []
-            for check in range(2):
-                pairs = [(flat_values[check], model_values[check]) for flat_values, model_values in rows
-                         if flat_values[check] is not None]
-                if not pairs:
-                    cells += ["none", "none", "-"]
-                    continue
-                worst_flat = min(pair[0] for pair in pairs)
-                worst_model = min(pair[1] for pair in pairs)
-                differences = [pair[1] - pair[0] for pair in pairs]
-                largest = max(differences, key=abs)
-                cells += [f"{worst_flat:.1f}", f"{worst_model:.1f}", f"{largest:+.1f}"]
-            out.append(f"{corner:6} {group:14} {kind:6} {len(rows):4}  {cells[0]:>10} {cells[1]:>8} {cells[2]:>8}"
-                       f"  {cells[3]:>10} {cells[4]:>8} {cells[5]:>8}")
+    if len(sys.argv) < 3:
+        fail("usage: model_vs_flat.py REPORT TABLE_FOLDER | REPORT LABEL=TABLE_FOLDER...")
+    report = Path(sys.argv[1])
+    sources = []
+    for argument in sys.argv[2:]:
+        label, _, folder = argument.rpartition("=")
+        sources.append((label, Path(folder)))
+    if len(sources) > 1 and not all(label for label, _ in sources):
+        fail("label every folder when there are several")
+    misses = []
+    results = []
+    for label, folder in sources:
+        results.append(compare(folder, label, misses))
+    header = f"{'level':9} {'mode':5} {'corner':6} {'clock':9} {'cond':4} {'group':17} {'kind':6} {'bits':>4}"
+    for label, _ in sources:
+        tag = f"{label} " if label else ""
+        header += (f" | {tag + 'setup flat':>14} {'model':>8} {'diff max':>8} {'min':>7}"
+                   f"  {'hold flat':>10} {'model':>8} {'diff max':>8} {'min':>7} {'extra':>5}")
+    out = ["# Port slack of the timing models against flat timing (ps): zero external delay against the clock port,",
+           "# model - flat > 0 where the model is optimistic; 'extra' counts bits that only the model times",
+           header]
+    order = {"partition": 0, "top": 1, "func": 0, "shift": 1, "SS": 0, "FF": 1, "TT": 2, "input": 0, "output": 1}
+    keys = sorted({key for rows, _ in results for key in rows},
+                  key=lambda key: (order[key[0]], order[key[1]], order[key[2]], key[3], key[4], order[key[6]], key[5]))
+    for key in keys:
+        level, mode, corner, clock, condition, group, kind = key
+        bits = max(rows[key][0] for rows, _ in results if key in rows)
+        line = f"{level:9} {mode:5} {corner:6} {clock:9} {condition:4} {group:17} {kind:6} {bits:4}"
+        for rows, _ in results:
+            _, cells, extra = rows.get(key, (0, ["-"] * 8, 0))
+            line += (f" | {cells[0]:>14} {cells[1]:>8} {cells[2]:>8} {cells[3]:>7}"
+                     f"  {cells[4]:>10} {cells[5]:>8} {cells[6]:>8} {cells[7]:>7} {extra:5}")
+        out.append(line)
+    compared = sum(count for _, count in results)
+    verdict = "PASS" if not misses else "FAIL"
+    out.append(f"# {compared} checks of port bits compared, {len(misses)} failing")
+    out += [f"# miss: {miss}" for miss in misses[:200]]
+    if len(misses) > 200:
+        out.append(f"# and {len(misses) - 200} more")
+    out.append(f"model_vs_flat: {verdict}")
     report.write_text("\n".join(out) + "\n")
-    print("\n".join(out))
+    print("\n".join(line for line in out if not line.startswith("# miss")))
+    if misses:
+        print("\n".join(out[-min(len(misses), 20) - 2:-1]))
+    sys.exit(1 if misses else 0)
 
 
 if __name__ == "__main__":
