@@ -22,7 +22,11 @@ global_route -congestion_iterations 30 -congestion_report_file $out_dir/9_global
 # In route-top-7 the router took one branch segment, about 75 um long,
 # through 687 um of guides, and the balance below then chased it. Every
 # branch net is measured against its pins' span, and a detoured one is
-# routed again alone once every other net is in place.
+# routed again alone once every other net is in place. The allowance of
+# 150 um is for the band's short branches, which zigzag between M6 rows:
+# the rebuild on release 1.2's partition models gave one of 30 um 154 um
+# of guides, and the same route again when rerouted alone or with the 346
+# nets around it.
 proc guide_length {net} {
     set length 0
     foreach guide [$net getGuides] {
@@ -50,7 +54,7 @@ proc detoured_branches {} {
         if {![string match clkbranch_* [$net getName]]} continue
         set length [guide_length $net]
         set span [pin_span $net]
-        set detour [expr {$length > 3 * $span + 50}]
+        set detour [expr {$length > 3 * $span + 150}]
         puts [format "global route: %-32s guides %6.1f um, pins %6.1f um apart%s" [$net getName] $length $span [expr {$detour ? ", detoured" : ""}]]
         if {$detour} { lappend detoured $net }
     }
