@@ -46,7 +46,7 @@ Clock pin
 The chip's tree ends at the one ``clk`` pin. Inside the block the top's tree
 and each partition's own tree add the insertion delay, measured from the
 pin to the registers by the flat timing check on the final netlists and
-parasitics of both levels (release 1.1 run, ``make check-flat``):
+parasitics of both levels (release 1.2 run, ``make check-flat``):
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +55,17 @@ parasitics of both levels (release 1.1 run, ``make check-flat``):
      - ``clk`` registers
      - ``clk_adapt`` registers
    * - SS
-     - 481.0 to 536.6 ps
-     - 485.7 to 554.3 ps
+     - 483.6 to 533.6 ps
+     - 452.8 to 540.1 ps
    * - FF
-     - 293.6 to 319.5 ps
-     - 282.7 to 329.1 ps
+     - 287.4 to 314.8 ps
+     - 263.5 to 327.8 ps
 
 The top's timing models carry the clock tree path of the top's registers
-alone (``min_clock_tree_path`` and ``max_clock_tree_path`` from 334.5 to
-613.8 ps at SS and from 205.9 to 330.8 ps at FF over both edges, release 1.1
-run): the partitions' own trees are
-inside their setup, hold and clock-to-output arcs.
+alone (``min_clock_tree_path`` and ``max_clock_tree_path`` from 328.3 to
+608.9 ps at SS and from 201.2 to 229.5 ps at FF over both edges, release 1.2
+run). No analysis in propagated mode uses them: the partitions' trees and
+the top's own are inside the setup, hold and clock-to-output arcs.
 
 Reset
 -----
@@ -116,7 +116,7 @@ drop is judged with exactly those points as sources: on every M9 strap, 20 um
 above and below the strip's middle line, with the VDD straps 40 um apart and
 each VSS strap 20 um from its VDD neighbours. With those points the top's
 sign-off reads 1.57% on VDD and 2.14% on VSS, and each partition 0.22% and
-0.28% (release 1.1 run, on its die of 531.360 x 107.460 um, whose 13 VDD
+0.28% (release 1.2 run, on release 1.1's die of 531.360 x 107.460 um, whose 13 VDD
 and 14 VSS strap columns take 624 and 640 points). Because M9 is thin, the drop grows with the distance from a
 strap point to the nearest feed point: a sparser bump plan, or bumps that
 land off the straps, needs the drop analysis to be repeated with the chip's
@@ -125,8 +125,9 @@ configuration, written by ``scripts/feed_points.tcl``), and may leave less
 than the 0.5% that the specification's 3% budget keeps in hand.
 
 At the workload run's activity and the typical corner the top's sign-off
-reports 112.75 mW for the whole block and the partition's 25.06 mW for each
-copy (release 1.1 run; 128.45 mW and 28.8 mW in release 1.0). The SRAMs count as
+reports 112.83 mW for the whole block and the partition's 25.06 mW for each
+copy (release 1.2 run; 112.75 mW in release 1.1, and 128.45 mW and 28.8 mW
+in release 1.0). The SRAMs count as
 1.2 mW per 128x64 and 1.5 mW per 256x64, the specification's estimates.
 
 SRAM views
@@ -171,35 +172,73 @@ have typical views only. The manifest's notes list what the views lack, for
 example the supply pins, which the timing models carry as plain pins, and
 the top's abstract, which obstructs M8 and M9 over the whole core.
 
-Timing models against flat timing
----------------------------------
+Timing models
+-------------
 
-``make handoff`` also compares the top's timing models with flat timing at
-every port, with zero external delay against ``clk`` at the pin
-(``build/handoff/model_vs_flat.rpt``; run record "Timing model of the top
-against flat timing"). The models are optimistic: for single bits they
-promise up to 82 ps more setup slack and 331 ps more hold slack than flat
-timing at SS, and 54 and 169 ps at FF (release 1.1 run). There are three causes.
-``write_timing_model`` leaves the 5% derate out of the arcs. A model has one
-clock-to-output arc a pin, taken from the longest path, so the outputs of
-symbols 3 and 4, whose answer multiplexer adds a short path from the
-partition beside the long one from the top's select register, are timed
-for hold with the long path. The partition's model gives its inputs scalar
-setup and hold constraints, so the slow transitions of the top's longest
-input wires are not seen. A 5% late derate on the model's cell delays
-covers the outputs' setup and nothing else. Use the models for planning,
-and sign off the chip's boundary with flat timing or with those margins.
+Each level has one Liberty model a corner (``iqse.SS.lib``, ``iqse.FF.lib``
+and ``iqse.TT.lib``, and the same for ``iqse_partition``). It serves setup
+and hold, in both modes, read with a plain ``read_liberty``. The chip's
+analysis applies its usual 5% early and late derates on cell delays to the
+model's cell too, as the block's own sign-off does.
+
+The models are written from flat timing of the level's final netlists and
+parasitics (``scripts/characterise.tcl`` and ``scripts/timing_model.py``),
+with the pins, capacitances and clock tree arcs that ``write_timing_model``
+gives. Each data port is timed at every point of a grid of clock pin
+transitions (1 to 100 ps), data pin transitions (1 to 320 ps) and output
+loads (1 to 100 fF), in both modes, and each arc takes the worse mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - from flat timing
+     - derates
+   * - setup and hold of a data input, against each clock pin
+     - the latest and the earliest arrival at the pin that meets the check
+     - held in the constraint, since analyses do not derate checks
+   * - clock to output, late
+     - the longest path, with its own output transition
+     - divided by 1.05, which the analysis applies again
+   * - clock to output, early
+     - the shortest path, with its own output transition
+     - divided by 0.95, which the analysis applies again
+
+An output that has a long and a short path, such as the bits of symbols 3
+and 4 of ``fec_x_soft`` behind the answer multiplexer, gets both, so a late
+analysis takes the long one and an early analysis the short one. The two
+arcs are labelled ``sdf_cond`` late and early, because OpenSTA keeps only one
+of two arcs between the same pins otherwise. Every input's capacitance,
+the clock pins' too, is given as a range from none to the pin's total
+capacitance, because the block's own wiring shields part of it from the
+driver. An early analysis therefore sees the driver fast and a late one
+slow, which is pessimistic by the driver's delay into that capacitance.
+
+``make handoff`` compares every model with flat timing at every port bit,
+setup and hold, in both modes, at SS, FF and TT, against each clock pin and
+under three conditions: the SDC's BUFx2 on every input, clocks included,
+with 5 fF loads; 150 ps transitions, 60 ps at the clocks and 20 fF loads;
+and, for the partition, the slowest transition and largest load that the
+top gives each pin (``build/handoff/model_vs_flat.rpt``; run record "Timing
+models against flat timing"). It fails where a model promises more than
+1.0 ps more slack than flat timing. In release 1.2 no bit does, and the
+largest pessimism is 38.6 ps at SS, behind the BUFx2 on the partition's
+``clk_adapt`` pin. The chip needs no margin for the models within their
+tables (transitions up to 320 ps, clock transitions up to 100 ps, loads up
+to 100 fF) with 5% derates. Beyond them the analysis extrapolates, which
+was not compared.
 
 Open items
 ----------
 
-* The placed cell count is 180,377 against the statement's estimate of
+* The placed cell count is 180,792 against the statement's estimate of
   about 117,000 (``signoff/pending``; specification, Planned size). What
   separates the two is the arithmetic that the specification fixes, unit by
-  unit, and release 1.1 keeps the function of 1.0.
+  unit, and releases 1.1 and 1.2 keep the function of 1.0.
 * The SRAMs are the kit's stand-ins with typical views only, so the timing
   through them and the timing models are estimates.
-* The timing models are optimistic against flat timing (above).
+* The timing models were compared with flat timing at the conditions above
+  only (run record "Timing models against flat timing", Not checked).
 * No ATPG pattern set has been made; the chains are only flushed in
   simulation.
 * Four mutants of the sign-off's draw survive the benches, one of the top

@@ -7,8 +7,8 @@ to the north and the FEC decoder to the south. The chip has four copies of
 the block, and each copy takes eight of the 32 symbols that a polarization
 carries per cycle and adapts on them alone. The block runs at 875 MHz on
 ASAP7 with LVT and RVT cells (no SLVT) and 10 SRAMs. The statement of work
-estimates about 117,000 placed cells. Release 1.1 synthesizes to 167,720 and
-routes to 180,377, and the planned size under Floorplan gives the
+estimates about 117,000 placed cells. Release 1.2 synthesizes to 167,720 and
+routes to 180,792, and the planned size under Floorplan gives the
 breakdown.
 
 The block ``iqse`` holds four identical hardened partitions
@@ -609,7 +609,9 @@ Planned size
 
 The block's planned size is release 1.1's synthesis, 4 x 39,094 + 11,344 =
 167,720 cells before placement, and 4 x 41,406 + 14,753 = 180,377 after
-routing with hold buffers and the clock trees (release 1.1 run). Release 1.0
+routing with hold buffers and the clock trees (release 1.1 run). Release
+1.2 keeps the partition and rebuilds the top on the partition's new timing
+models, to 15,168 cells, 180,792 in all. Release 1.0
 had 230,250 and 243,127, because its ABC map step was not given a delay
 target and mapped every cone for its own fastest delay. The estimate of
 about 27,000 cells per partition and 9,000 in the top counted the
@@ -744,7 +746,9 @@ share of every path out of one. The budgets do not carry it as a number.
 The top's own sign-off covers it instead, because it times each boundary
 path on the partition's timing model, which holds the partition's insertion
 delay behind its clock pins, with the real arrival of the top's clock at
-those pins. Setup met at SS in the top's sign-off and in flat timing
+those pins. From release 1.2 that model's arcs come from the partition's
+flat timing and never promise more slack than it (run record "Timing models
+against flat timing"). Setup met at SS in the top's sign-off and in flat timing
 (+19.7 ps, release 1.1) is therefore the check that the budgets cover the
 SS skew.
 

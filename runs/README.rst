@@ -240,8 +240,28 @@ views are estimates.
      - +9.4 and +9.4 (sign-off), +6.1 (flat)
      - 0
      - 0 router
+   * - release-1.2-record
+     - both
+     - release 1.1's build with 4f040ef's partition views, then the top from its floorplan; global route stopped on a 154 um clock branch, run again from global route at 557a625; top SIGNOFF PASS with --record, flat timing passes
+     - 41,406 and 15,168
+     - 5,514 and 1,964 (sign-off)
+     - +32.1 and +12.0 (sign-off and flat)
+     - 0
+     - +9.4 and +9.4 (sign-off), +9.3 (flat)
+     - 0
+     - 0 router
+   * - release-1.2
+     - both
+     - clean run at 52cf966 (netlists of release-1.2-record): SIGNOFF PASS at both levels and every own check, make handoff compared both levels' models with flat timing, no bit optimistic
+     - 41,406 and 15,168
+     - 5,514 and 1,964 (sign-off)
+     - +32.1 and +12.0 (sign-off and flat)
+     - 0
+     - +9.4 and +9.4 (sign-off), +9.3 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,
 clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst,
-release_1.0.rst, eco_drt1231.rst and release_1.1.rst. Cell counts of the top are after detailed routing, without taps and fill.
+release_1.0.rst, eco_drt1231.rst, release_1.1.rst and release_1.2.rst. Cell counts of the top are after detailed routing, without taps and fill.

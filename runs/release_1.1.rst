@@ -146,9 +146,9 @@ The tool's last lines in the release run::
 Not applicable: lock (no locked copy beside a clone; in the working tree
 ``signoff lock`` passed on all 46 locked files, benches and cases
 included), frozen, antenna, rebuilt, faults, and, at the partition, levels
-and goals. The sign-off excerpts are in runs/iqse_partition_signoff.txt and
-runs/iqse_signoff.txt, and the flat timing reports in
-runs/flat_timing_release-1.1.txt.
+and goals. The sign-off excerpts were runs/iqse_partition_signoff.txt and
+runs/iqse_signoff.txt as of commit db68a6d (release 1.2 replaced both), and
+the flat timing reports are in runs/flat_timing_release-1.1.txt.
 
 Stage times
 -----------

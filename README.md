@@ -13,22 +13,24 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 
 ![iqse routed](runs/iqse_routed.png)
 
-**Release 1.1** is commit 959685e, and it is signed off. A `make signoff`
-from a fresh clone of 959685e with an empty `build/` gave SIGNOFF PASS at
-both levels and passed every own check in 1 h 15 min, and `make handoff`
-then built and loaded every hand-off view (runs/release_1.1.rst). Later
-commits change only documents and run records. It is the
-implementation of release 1.0 made smaller: the synthesis maps to a delay
-target, the outline is sized again from that synthesis, and the adaptation
-clock comes from one gate per partition. The partition's RTL is the one
-frozen at commit 3659ed8, and the top's differs only in its clock divider,
-which has four more gates (specification, Clocks; design review, rows G1 to
-G7). The block's function is that of 1.0 bit for bit, and the same locked
-benches pass on it. Release 1.0 stays
-buildable from its own commit, 530266f, with `git checkout 530266f` and
-`make signoff` (runs/release_1.0.rst).
+**Release 1.2** is commit 52cf966, and it is signed off. A `make signoff`
+from a fresh clone of 52cf966 with an empty `build/` gave SIGNOFF PASS at
+both levels and passed every own check in 1 h 42 min, and `make handoff` then
+built, loaded and compared every hand-off view (runs/release_1.2.rst). Later
+commits change only documents and run records. Release 1.2 gives both
+levels timing models that never promise more slack than flat timing: each
+is written from flat timing of its level's final netlists and parasitics,
+and `make handoff` compares it with flat timing at every port bit and fails
+where it is optimistic (runs/model_vs_flat.rst). The block's function, RTL
+and partition layout are those of release 1.1. The top was laid out again
+on the partition's new models by the same flow, except that its global
+route now allows a short clock branch 100 um more detour
+(runs/release_1.2.rst).
+Release 1.1 stays buildable from its own commit, 959685e, and release 1.0
+from 530266f, each with `git checkout` and `make signoff`
+(runs/release_1.1.rst, runs/release_1.0.rst).
 
-**Outline** (fixed for release 1.1; specification, Floorplan): each partition
+**Outline** (fixed for release 1.1 and kept in 1.2; specification, Floorplan): each partition
 is 115.776 x 96.660 um at 52.9% starting utilization, and the die is 531.360 x
 107.460 um (4.94:1), 57,100 um2, with 5.2 um channels. The floorplan stage
 derives it from the synthesis and stops if it comes out different. The locked
@@ -37,30 +39,31 @@ derives it from the synthesis and stops if it comes out different. The locked
 ## Targets
 
 Figures are from the runs named, after routing and extraction. Those that
-rest on the SRAMs' typical-only views are estimates. The release 1.1
-figures are from the clean run at its commit (runs/release_1.1.rst), and
-1.0's from its own clean run (runs/release_1.0.rst).
+rest on the SRAMs' typical-only views are estimates. The release 1.2
+figures are from the clean run at its commit (runs/release_1.2.rst), and
+1.1's from its own clean run (runs/release_1.1.rst).
 
-| target | required | release 1.1 | release 1.0 | run |
+| target | required | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +32.1 ps (SS), hold +9.4 ps (FF); top: setup +19.7 ps (SS), hold +9.4 ps (FF) | partition +34.7 and +10.1 ps; top +17.9 and +8.7 ps | sign-off of both levels |
-| flat timing, both levels | met in both modes at SS and FF | setup +19.7 ps (SS); hold +12.7 ps (SS), +6.1 ps (FF) | +17.9 ps; +31.9 and +5.1 ps | `make check-flat` |
-| skew between the levels | partition registers within 20 ps of the top's at FF | -10.8 to +11.0 ps on both clocks; each partition's clock pins 5.5 ps apart | -9.1 to +14.6 ps | `make check-flat` |
-| placed cells | about 117,000 | **missed**: 4 x 41,406 + 14,753 = 180,377 after routing (taps and fill not counted) | 243,127 | run records; runs/unit_sizes.rst |
-| outline | strip about 5:1 | 531.360 x 107.460 um (4.94:1), 57,100 um2 (goal: at most 67,530) | 576.288 x 117.180 um (4.92:1), 67,529 um2 | `signoff`, goals |
-| partition utilization | 53% at start | 52.9% at start, 57.0% routed | 53.4% and 56.3% | floorplan, partition sign-off |
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +32.1 ps (SS), hold +9.4 ps (FF); top: setup +12.0 ps (SS), hold +9.4 ps (FF) | partition +32.1 and +9.4 ps; top +19.7 and +9.4 ps | sign-off of both levels |
+| flat timing, both levels | met in both modes at SS and FF | setup +12.0 ps (SS); hold +34.5 ps (SS), +9.3 ps (FF) | +19.7 ps; +12.7 and +6.1 ps | `make check-flat` |
+| skew between the levels | partition registers within 20 ps of the top's at FF | -9.3 to +17.9 ps on both clocks; each partition's clock pins 5.2 to 5.4 ps apart | -10.8 to +11.0 ps; 5.5 ps | `make check-flat` |
+| timing models | never optimistic against flat timing (at most +1.0 ps on any bit), at most 50 ps pessimistic at SS | 26,688 checks of port bits, both levels and modes, SS, FF and TT: at most +0.9 ps optimistic, at most 38.6 ps pessimistic at SS | 21,338 of 26,016 checks optimistic, by up to 104.4 ps of setup and 280.7 ps of hold (top, SS) | `make handoff`, runs/model_vs_flat.rst |
+| placed cells | about 117,000 | **missed**: 4 x 41,406 + 15,168 = 180,792 after routing (taps and fill not counted) | 180,377 | run records; runs/unit_sizes.rst |
+| outline | strip about 5:1 | 531.360 x 107.460 um (4.94:1), 57,100 um2 (goal: at most 67,530) | the same | `signoff`, goals |
+| partition utilization | 53% at start | 52.9% at start, 57.0% routed | the same | floorplan, partition sign-off |
 | channels between partitions | at most 10 um | 5.2 um | 5.2 um | floorplan |
-| power (estimate) | none stated | 112.8 mW the block, 25.1 mW a partition, typical corner, workload | 128.4 and 28.8 mW | `signoff`, power |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.22% VDD and 0.28% VSS; top 1.57% VDD and 2.14% VSS, fed at 16 um bumps on a 40 um grid per rail | 0.22 and 0.29%; 1.70 and 2.26% | sign-off at both levels |
+| power (estimate) | none stated | 112.8 mW the block, 25.1 mW a partition, typical corner, workload | 112.8 and 25.1 mW | `signoff`, power |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.22% VDD and 0.28% VSS; top 1.57% VDD and 2.14% VSS, fed at 16 um bumps on a 40 um grid per rail | the same | sign-off at both levels |
 | SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | the same | placement |
-| SLVT instances | 0 | 0 in every netlist and database (23 files) | 0 | `make check-vt` |
+| SLVT instances | 0 | 0 in every netlist and database (23 files) | 0 (23 files) | `make check-vt` |
 | symbols per cycle | 16 | 16 | 16 | `signoff`, bench, workload |
 | phase loop latency | at most 16 cycles | 16 | 16 | `signoff`, bench, loop_latency |
 | skew readout | within 0.03 symbol, for skews up to 0.2 | +0.137 and -0.093 for +0.150 and -0.100; +0.002 and 0.000 for 0; -0.186 and +0.183 for -0.200 and +0.200 | the same | `signoff`, bench, skew and skew_range |
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | the same | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100%; the four survivors in runs/mutant_survivors.rst | the same | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | the same | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels (27 and 29 checks) and every own check, from an empty `build/` at 959685e in 1 h 15 min | SIGNOFF PASS at both levels and every own check, at 530266f in 2 h 13 min | runs/release_1.1.rst, runs/release_1.0.rst |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels (27 and 29 checks) and every own check, from an empty `build/` at 52cf966 in 1 h 42 min | the same at 959685e in 1 h 15 min | runs/release_1.2.rst, runs/release_1.1.rst |
 
 The placed cell count is about one and a half times the estimate. The unit
 sizes record (runs/unit_sizes.rst) breaks both levels down by unit beside
@@ -70,32 +73,35 @@ with the Kogge-Stone adder map. What remains is the arithmetic that the
 specification fixes: exact full-width sums, the loop's pipeline registers,
 rotators that repeat a neighbour's work, general multipliers for squares,
 and separate adders for each accumulator and integrator. Each is an RTL
-change, and release 1.1, whose function is that of 1.0, makes none of them.
+change, and releases 1.1 and 1.2, whose function is that of 1.0, make none
+of them. The top's rebuild on the new partition models in 1.2 came out 415
+cells larger (15,168 against 14,753).
 
 ## Closed and open
 
-Closed in release 1.1, as in 1.0: timing at both levels and across them at
+Closed in release 1.2, as in 1.1: timing at both levels and across them at
 SS and FF, port budgets, slew and capacitance, the power grid and static
 drop, DRC, LVS as `signoff` runs it on ASAP7 (wires traced to the cells'
 pins, no device extraction), scan flush, four-state, Vt and the floorplan
 targets, the bench with bit-exact comparison against the reference model,
 the skew readout at zero and at both ends of the range, and the hand-off
-views (`make handoff`). New in 1.1: the outline sized from a synthesis
-mapped to a delay target, one `clk_adapt` gate per partition with the two
-clock pins set apart by construction at the tree stage and checked in flat
-timing, and an ECO stage that recovers from DRT-1231 by itself
-(runs/eco_drt1231.rst).
+views (`make handoff`). New in 1.2: timing models of both levels written
+from flat timing, and their comparison with flat timing at every port bit
+in both modes at SS, FF and TT, which fails where a model is optimistic.
+New in 1.1: the outline sized from a synthesis mapped to a delay target,
+one `clk_adapt` gate per partition with the two clock pins set apart by
+construction at the tree stage and checked in flat timing, and an ECO stage
+that recovers from DRT-1231 by itself (runs/eco_drt1231.rst).
 
 Open:
 
 - placed cells, as above;
 - the SRAMs are the kit's stand-ins with typical views only, so timing
   through them and the timing models are estimates;
-- the top's timing models are optimistic against flat timing, for the causes
-  traced in runs/model_vs_flat.rst (the derate, one arc an output pin taken
-  from the longest path, and input constraints that ignore the transition);
-  for single bits by up to 82 ps of setup and 331 ps of hold at SS in
-  release 1.1;
+- the timing models were compared with flat timing under three sets of
+  transitions and loads; beyond their tables' range (320 ps, 100 fF, clock
+  transitions of 100 ps) and with derates other than 5% they were not
+  (runs/model_vs_flat.rst, Not checked);
 - four mutants survive the benches; by reasoning from the RTL none of them
   can change an output, but no tool proved it (runs/mutant_survivors.rst);
 - no ATPG pattern set has been made;
@@ -119,7 +125,7 @@ Open:
 | `tb/` | self-checking testbenches of the top and of the partition |
 | `constraints/` | SDC by level and mode (ps, fF) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make files |
-| `scripts/` | own checks: Vt, floorplan targets, scan shift, four-state simulation, flat timing, feed points |
+| `scripts/` | own checks: Vt, floorplan targets, scan shift, four-state simulation, flat timing, feed points; the timing models' characterisation and their comparison with flat timing |
 | `signoff/` | sign-off configurations, the specification's locked limits and the open items |
 | `runs/` | run table, run records and layout pictures |
 
@@ -146,8 +152,8 @@ and the Vt check.
 
     make signoff
 
-rebuilds every level from the checkout to GDS (the partition, its views one
-corner a session, then the top), runs `signoff run` on both levels and the
+rebuilds every level from the checkout to GDS (the partition, its views,
+then the top), runs `signoff run` on both levels and the
 project's own checks, and fails if any of them fails:
 
 | check | target | what it does |
@@ -158,10 +164,11 @@ project's own checks, and fails if any of them fails:
 | Vt | `make check-vt` | no SLVT cell in any netlist or database |
 | floorplan | `make check-floorplan` | utilization at start, keep-outs, pin sides and order, macro orientation, chains, layers |
 
-A full `make signoff` from a clean clone took 1 h 15 min at 959685e, release
-1.1 (runs/release_1.1.rst), on a machine that ran nothing else, and 2 h 13 to
-2 h 22 min for release 1.0's larger design (runs/release_1.0.rst,
-runs/clean_signoff_e083ed5.rst).
+A full `make signoff` from a clean clone took 1 h 42 min at 52cf966, release
+1.2 (runs/release_1.2.rst), with other runs at low priority beside it for
+part of the time, 1 h 15 min at 959685e, release 1.1, on a machine that ran
+nothing else, and 2 h 13 to 2 h 22 min for release 1.0's larger design
+(runs/release_1.0.rst, runs/clean_signoff_e083ed5.rst).
 
     make handoff
 
@@ -169,12 +176,14 @@ writes the hand-off views of both levels from the final databases into
 `build/handoff/`: GDS, LEF abstracts, timing models at SS, FF and TT
 (estimates, because the SRAMs have typical views only), netlists with supply
 ports, SPEF and stand-alone SDC by mode, with a manifest of each file, its
-writer and the commit. It then loads every view as an integrator would
-(`make check-handoff`), and compares the top's timing models with flat
-timing at every port at SS and FF (`build/handoff/model_vs_flat.rpt`, a
-record that judges nothing; runs/model_vs_flat.rst). The manifest's notes
-list what the views lack, for example supply pins as plain pins in the
-timing models.
+writer and the commit. The top's timing models are written from flat timing
+of both levels, as the partition's are in its final views. It then loads
+every view as an integrator would (`make check-handoff`), and compares both
+levels' timing models with flat timing at every port bit, in both modes, at
+SS, FF and TT (`build/handoff/model_vs_flat.rpt`, runs/model_vs_flat.rst).
+It fails where a model promises more than 1.0 ps more slack than flat
+timing. The manifest's notes list what the views lack, for example supply
+pins as plain pins in the timing models.
 
     make unit-sizes
 
