@@ -123,7 +123,7 @@ Clean run
    * - own checks: flat timing, scan shift, four-state, Vt (23 files), floorplan
      - to 14:09:49, every one passed
    * - ``make handoff``
-     - HANDOFFTIME
+     - 14:13:45 to 14:41:41: 18 views loaded, 26,688 checks of port bits compared, none failing
 
 Figures of the clean run, at both levels: partition setup +32.1 ps at SS
 and hold +9.4 ps at FF, 25.06 mW; top setup +12.0 ps at SS and hold +9.4 ps
@@ -140,7 +140,8 @@ top's sign-off, at 13:48, to save time, and the run's own ``make handoff``
 then started after the sign-off while the first was still writing the
 top's characterisation. Both wrote the same files, so both were stopped,
 the top's characterisation tables were removed, and one ``make handoff``
-ran alone from 14:13. The flow's outputs were not touched.
+ran alone from 14:13 to 14:41. The flow's outputs were not touched, and its
+comparison report is identical, line for line, to the record run's.
 
 The comparison
 --------------
