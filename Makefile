@@ -66,7 +66,7 @@ $(P)/2_floorplan.odb: $(P)/1_synth.v $(KIT)/.done \
 	$(call run,LEVEL=partition $(OPENROAD) flow/floorplan.tcl,$(P)/2_floorplan.log)
 
 $(P)/3_scan_swap.odb: $(P)/2_floorplan.odb $(KIT)/.done \
-		$(call stamp,partition_3_scan_swap,flow/scan_swap.tcl $(PARTITION_SDC) $(FLOW_COMMON))
+		$(call stamp,partition_3_scan_swap,flow/scan_swap.tcl flow/spares.tcl $(PARTITION_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=partition $(OPENROAD) flow/scan_swap.tcl,$(P)/3_scan_swap.log)
 
 $(P)/4_global_place.odb: $(P)/3_scan_swap.odb $(KIT)/.done \
@@ -115,7 +115,7 @@ $(T)/2_floorplan.odb: $(T)/1_synth.v $(P)/final/iqse_partition.lef $(KIT)/.done 
 	$(call run,LEVEL=top $(OPENROAD) flow/floorplan.tcl,$(T)/2_floorplan.log)
 
 $(T)/3_scan_swap.odb: $(T)/2_floorplan.odb $(KIT)/.done \
-		$(call stamp,top_3_scan_swap,flow/scan_swap.tcl $(TOP_SDC) $(FLOW_COMMON))
+		$(call stamp,top_3_scan_swap,flow/scan_swap.tcl flow/spares.tcl $(TOP_SDC) $(FLOW_COMMON))
 	$(call run,LEVEL=top $(OPENROAD) flow/scan_swap.tcl,$(T)/3_scan_swap.log)
 
 $(T)/4_global_place.odb: $(T)/3_scan_swap.odb $(KIT)/.done \

@@ -6,7 +6,10 @@ it, and later by a second reading of the plan against the requirements. The
 change of the adaptation clock to one gate per partition was reviewed in the
 same way, from the requirements and the changed specification only, twice:
 rows G1 to G4 before it was first tried in route-top-7, and rows G5 to G7
-when release 1.1 took it up. Each row below is a fault that was shown with
+when release 1.1 took it up. The plan for spare cells and a metal-only ECO
+(releases 1.3 and 1.4) was reviewed by reading the RTL, the flow, the
+sign-off configuration, the locked bench and the sign-off command's
+documentation, which gave rows E1 to E5. Each row below is a fault that was shown with
 a concrete case, with the fix that the specification now carries and the
 test or run that covers it.
 
@@ -208,3 +211,55 @@ test or run that covers it.
      - The ECO stage adds no clock stage, and the section gives the figures
        of the release 1.1 run, with those of 1.0 named as such.
      - None needed.
+   * - E1
+     - medium
+     - Joining the read-back of ``CONTROL[3]`` into the read select ahead
+       of ``u_registers.data_2`` puts a gate and a detour on the top's
+       worst setup path (+12.0 ps at SS in release 1.2), and a metal-only
+       change cannot resize anything to win it back.
+     - The join points are timed on the candidate release 1.3 top first,
+       and the change is written to the registers that the ECO builds, with
+       the read-back taken by a spare flop beside the answer delay line and
+       the answer still in cycle n+8.
+     - The trial in the release 1.3 record. The timing of the touched paths
+       and ``equiv`` at release 1.4 (not yet run).
+   * - E2
+     - high
+     - A spare flop with its clock or its scan input tied stops the scan
+       stitch ("has no clock", "already on a chain"), a scan flop on no
+       chain fails the chain check, and a spare flop picked by distance
+       alone can be on ``clk_adapt``.
+     - Spare flops are ``SDFH`` cells on the ungated clock of the registers
+       around them and are stitched like any other flop, with only D tied.
+       The ECO picks a spare flop by its clock first, and ``clock_tree``
+       stays frozen.
+     - The floorplan check (spare flops on a live clock and on a chain) and
+       the scan shift check at release 1.3. ``frozen`` at release 1.4 (not
+       yet run).
+   * - E3
+     - high
+     - At release 1.4 the make rules rebuild the "base" from the new RTL,
+       and ``frozen`` compares the ECO only with the base of its own run,
+       so a base that differs from the layers already made still passes,
+       while own checks read fixed paths of the base.
+     - Release 1.3 commits its final top DEF and ``frozen.start`` names it.
+       Own checks and ``files.*`` read the ECO's outputs.
+     - ``frozen`` at release 1.4 against the committed DEF (not yet run).
+   * - E4
+     - medium
+     - The flattened, ABC-mapped top may have no single net for the
+       frequency enable or the ``CONTROL`` write decode, so ``freq_hold``
+       could need tens of cells, found only after the base is fixed.
+     - A trial ECO on the candidate release 1.3 database sets the mix and
+       the density near the register block and the loops.
+     - The trial figures in the release 1.3 record, and the change list of
+       release 1.4 (not yet made).
+   * - E5
+     - medium
+     - Spares in the synthesized netlist raise the floorplan's area sum,
+       so the partition snaps to a wider core and the fixed-outline check
+       stops the run, and buffer removal would strip spare buffers.
+     - Clusters go in after the area sum and before global placement and
+       the scan stitch, fixed and marked dont_touch.
+     - The floorplan stage's fixed-outline check and the floorplan
+       check's spare items at release 1.3 (die 57,100 um2).

@@ -922,6 +922,89 @@ which have only QN, so chains invert, and stitches 8 chains per partition
 and 4 in the top by location. Each chain keeps to one clock. Clock gates are
 ICG cells with SE on ``scan_en``, so ``clk_adapt`` equals ``clk`` in shift.
 
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.3, so that a late fix can be
+made in the metal layers alone on base layers that have already been made.
+A spare cell sits in a cluster of one fixed mix per level, chosen from the
+cells that a fix of this design's control logic or datapath would take:
+scan flops for a new register or a pipeline stage, two-input gates for a
+new condition, XOR and XNOR for a sum or compare bit, inverters, buffers
+for a hold fix (RVT ``BUFx2``) or a long net (``BUFx6f``), complex gates,
+and ``AO22`` as the select cell, since the kit has no multiplexer. Logic
+cells are LVT, so that a fix on a full path still meets setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - partition cluster
+     - top cluster
+   * - ``SDFHx1`` (LVT)
+     - 5
+     - 2
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - 3 each
+   * - ``AND2x2``, ``OR2x2``
+     - 2 each
+     - 2 each
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2 each
+     - 1 each
+   * - ``INVx2``
+     - 4
+     - 3
+   * - ``BUFx2`` (RVT), ``BUFx6f``
+     - 2 and 1
+     - 1 and 1
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - 1 each
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 1 and 0
+   * - ``AO22x1``
+     - 2
+     - 2
+   * - ``TIELOx1``
+     - 5
+     - 4
+   * - cells, area
+     - 41, 5.34 um2
+     - SPARE_TOP_CELLS
+
+The top's mix follows the trial of the first planned change (``freq_hold``,
+see the release 1.3 record), which needs two flops and about a dozen
+two-input gates beside the register block, so the top cluster is richer in
+two-input gates than in flops. Every logic input is tied low through the
+cluster's own tie cells, at most 16 inputs a tie, and every logic output is
+left open. A spare flop has D tied, SE on ``scan_en``, and its clock and scan
+input connected like any other flop. It takes the ungated clock of the 16
+registers nearest to its cluster (``clk``, or ``clk_adapt`` where those
+registers use it, which at the top is the output of the top's own
+``clk_adapt`` gate), so it is a sink of the built tree, and the scan stitch
+puts it on a chain of that clock. A fix therefore never changes the tree or
+the chains.
+
+Clusters are placed by the scan swap stage, after the floorplan has fixed
+the outline from the synthesized area, so neither the synthesized netlist
+nor the outline holds them. The cluster centres lie on a grid over the
+partition's core (pitch 24 um, 5 by 4) and over the top's centre column
+(pitch 28 um, 2 by 4), and every standard cell of a partition and of the
+centre column lies within 25 um of a cluster. A centre that falls on an
+SRAM, its halo or its hold-buffer band moves to the nearest free place. The
+top's two bands carry two clusters on each side of the column (pitch about
+120 um), so a band cell can be up to 65 um from a cluster. The bands hold
+only port buffers and repeaters of the top's long nets, whose fixes are a
+buffer on an existing net, and a band is only 16 rows high, so denser
+clusters would take room from the port buffers that must sit in slot order.
+Clusters are fixed in place, and every cell but the flops is marked
+dont_touch, so buffer removal, repair and the tree leave them alone. The
+flops are left free of dont_touch because the tree and the chains connect
+them, and OpenROAD refuses a connection to a dont_touch cell.
+
 Skew readout
 ------------
 

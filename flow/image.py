@@ -10,6 +10,7 @@ colors = {
     "gate": 0xe08000,
     "macro": 0x303030,
     "blockage": 0xf0d0d0,
+    "spare": 0xc01890,
     "pin": 0xd02020,
 }
 

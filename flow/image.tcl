@@ -19,6 +19,8 @@ foreach inst [$block getInsts] {
     set name [$master getName]
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+        set kind spare
     } elseif {[string match TAPCELL* $name]} {
         set kind tap
     } elseif {[$master isSequential] || [string match SDF* $name]} {

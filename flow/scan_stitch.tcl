@@ -37,6 +37,63 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Spare flops
+# A cluster's flops join the ungated clock of the registers nearest to it:
+# the clock port, or at the top the clk_adapt gate that drives them.
+proc clock_root_net {iterm} {
+    global adapt_gates
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        if {[llength [$net getBTerms]]} { return $net }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[info exists adapt_gates] && [string match $adapt_gates [$inst getName]]} { return $net }
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+}
+
+set registers {}
+set spare_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> cluster
+        dict lappend spare_flops $cluster $inst
+    } else {
+        lappend registers [concat [centre $inst] [list $inst]]
+    }
+}
+set spare_neighbours 16
+dict for {cluster list} $spare_flops {
+    lassign [centre [lindex $list 0]] x y
+    set nearest {}
+    foreach item $registers {
+        lassign $item rx ry inst
+        lappend nearest [list [expr {hypot($rx - $x, $ry - $y)}] $inst]
+    }
+    set votes [dict create]
+    foreach item [lrange [lsort -real -index 0 $nearest] 0 [expr {$spare_neighbours - 1}]] {
+        set net [clock_root_net [[lindex $item 1] findITerm CLK]]
+        if {$net ne ""} { dict incr votes $net }
+    }
+    if {[dict size $votes] == 0} { error "scan stitch: no clock near spare cluster $cluster" }
+    set net [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    foreach inst $list { [$inst findITerm CLK] connect $net }
+    puts "scan stitch: spare flops of $cluster on [$net getName] ([dict get $votes $net] of $spare_neighbours neighbours)"
+}
+
 # flops by clock
 set flops [dict create]
 foreach inst [$block getInsts] {

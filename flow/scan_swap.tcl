@@ -1,4 +1,4 @@
-# Scan swap: every flop becomes an SDFH scan flop with SE on scan_en
+# Scan swap: every flop becomes an SDFH scan flop with SE on scan_en, then the spare cells
 source flow/settings.tcl
 source flow/load.tcl
 open_stage 2_floorplan
@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
     incr gates
 }
 puts "scan swap: $swapped flops, $gates clock gates on $scan_enable_port"
+
+# Spare cells go in after the area sum that fixed the outline.
+source flow/spares.tcl
 
 report_stage 3_scan_swap
 save_stage 3_scan_swap

@@ -85,6 +85,40 @@ set macro_halo 1.08
 set hold_band_width 3.24
 set hold_band_density 40
 
+# spare cells
+# One cluster mix per level, as master and count. Inputs are tied low through
+# the cluster's own tie cells, at most spare_tie_loads a tie.
+array set spare_mix {
+    partition {
+        SDFHx1_ASAP7_75t_L 5
+        NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2
+        XOR2x1_ASAP7_75t_L 2 XNOR2x1_ASAP7_75t_L 2
+        INVx2_ASAP7_75t_L 4 BUFx2_ASAP7_75t_R 2 BUFx6f_ASAP7_75t_L 1
+        AOI21x1_ASAP7_75t_L 2 OAI21x1_ASAP7_75t_L 2 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+        AO22x1_ASAP7_75t_L 2
+    }
+    top {
+        SDFHx1_ASAP7_75t_L 2
+        NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2
+        XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1
+        INVx2_ASAP7_75t_L 3 BUFx2_ASAP7_75t_R 1 BUFx6f_ASAP7_75t_L 1
+        AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1
+        AO22x1_ASAP7_75t_L 2
+    }
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_loads 16
+set spare_prefix spare_
+set spare_row_width 4.32
+# Cluster grid pitch over the logic, and along the top's north and south bands
+array set spare_pitch {partition 24.0 top 28.0}
+set spare_band_pitch 120.0
+# Every cell of the logic lies within spare_reach of a cluster, band cells
+# within spare_band_reach.
+set spare_reach 25.0
+set spare_band_reach 65.0
+set spare_area_range {1.5 3.0}
+
 # pins
 set pin_layer_vertical M5
 set pin_width 0.024

@@ -22,15 +22,15 @@ iqse,timed_endpoints,10513
 iqse,wire_length_um,164807
 iqse_partition,bench_cycles,12000
 iqse_partition,bench_symbols_per_cycle,4
-iqse_partition,cell_area_um2,5514.45
+iqse_partition,cell_area_um2,5637.93
 iqse_partition,core_area_um2,10736.7
 iqse_partition,die_area_um2,11190.9
 iqse_partition,excepted_endpoints,0
 iqse_partition,exceptions,1
-iqse_partition,hold_slack_ns,0.00944
+iqse_partition,hold_slack_ns,0.005123
 iqse_partition,period_ns,1.1428
-iqse_partition,power_mw,25.0629
-iqse_partition,setup_slack_ns,0.032138
+iqse_partition,power_mw,25.19
+iqse_partition,setup_slack_ns,0.030119
 iqse_partition,synth_cells,39092
-iqse_partition,timed_endpoints,17990
-iqse_partition,wire_length_um,144683
+iqse_partition,timed_endpoints,18290
+iqse_partition,wire_length_um,146235

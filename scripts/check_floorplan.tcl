@@ -33,10 +33,13 @@ proc overlaps {a b} {
     return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
 
+# Spare cells are left out, since the outline was sized without them.
 proc area_of {block {physical 1}} {
+    global spare_prefix
     set cells 0.0
     set macros 0.0
     foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]]} continue
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * double([$master getHeight])}]
         if {[$master isBlock]} { set macros [expr {$macros + $area}] } else { set cells [expr {$cells + $area}] }
@@ -384,6 +387,135 @@ foreach inst [$block getInsts] {
 }
 if {$scan_flops != [dict size $on_chain]} { fail "[expr {$scan_flops - [dict size $on_chain]}] scan flops are on no chain" }
 if {$chains != $chain_count($level)} { fail "$chains chains, not $chain_count($level)" }
+
+# spare cells: complete clusters, fixed, tied, open, and near the logic
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+
+proc from_port {net port} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+proc tied {iterm} {
+    global spare_tie
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $spare_tie}]
+}
+
+set expected [dict create]
+foreach {name count} $spare_mix($level) { dict set expected $name $count }
+set clusters [dict create]
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} continue
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> cluster]} continue
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend clusters $cluster $inst
+}
+note [format "spares: %d clusters, %.1f um2, %.2f%% of %.1f um2 of standard cells" [dict size $clusters] $spare_area \
+    [expr {100.0 * $spare_area / max($cell_area, 1e-9)}] $cell_area]
+if {[dict size $clusters] == 0} { fail "no spare cells" }
+lassign $spare_area_range low high
+set share [expr {100.0 * $spare_area / max($cell_area, 1e-9)}]
+if {$share < $low || $share > $high} { fail [format "spare cells take %.2f%% of the standard-cell area, outside %.1f%% to %.1f%%" $share $low $high] }
+
+set boxes {}
+dict for {cluster list} $clusters {
+    set count [dict create]
+    set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+    foreach inst $list {
+        set name [[$inst getMaster] getName]
+        dict incr count $name
+        set box [$inst getBBox]
+        set x1 [expr {min($x1, [$box xMin])}]; set y1 [expr {min($y1, [$box yMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]; set y2 [expr {max($y2, [$box yMax])}]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { fail "[$inst getName] is [$inst getPlacementStatus], not fixed" }
+        if {$name eq $spare_tie} continue
+        if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { fail "[$inst getName] is not dont_touch" }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            set pin [$mterm getName]
+            if {[$iterm isOutputSignal]} {
+                if {![[$inst getMaster] isSequential] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+                    fail "[$inst getName]/$pin drives a load"
+                }
+            } elseif {$pin eq "CLK"} {
+                if {[clock_source $iterm] ni {clk clk_adapt}} { fail "[$inst getName] is on no live clock" }
+            } elseif {$pin eq "SE"} {
+                if {![from_port [$iterm getNet] $scan_enable_port]} { fail "[$inst getName]/SE is not on $scan_enable_port" }
+            } elseif {$pin ne "SI" && ![tied $iterm]} {
+                fail "[$inst getName]/$pin is not tied"
+            }
+        }
+    }
+    dict for {name number} $expected {
+        if {![dict exists $count $name] || [dict get $count $name] != $number} {
+            fail "$cluster has [expr {[dict exists $count $name] ? [dict get $count $name] : 0}] $name, not $number"
+        }
+    }
+    lappend boxes [list $x1 $y1 $x2 $y2]
+}
+
+# Distance from a cell's centre to the nearest cluster, in um
+proc reach {inst} {
+    global boxes dbu
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best 1e12
+    foreach cluster $boxes {
+        lassign $cluster x1 y1 x2 y2
+        set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+        set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+        set best [expr {min($best, hypot($dx, $dy))}]
+    }
+    return [expr {$best / $dbu}]
+}
+
+if {$level eq "top"} {
+    set column_x1 [[[$block findInst u_part1] getBBox] xMax]
+    set column_x2 [[[$block findInst u_part2] getBBox] xMin]
+}
+set worst [dict create]
+set far 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] || [string match ${spare_prefix}* [$inst getName]]} continue
+    set limit $spare_reach
+    set group logic
+    if {$level eq "top"} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        if {($x < $column_x1 || $x > $column_x2) && ![regexp {^(u_registers|u_loop_x|u_loop_y|u_tap_adapt|u_logger)\.} [$inst getName]]} {
+            set limit $spare_band_reach
+            set group bands
+        }
+    }
+    set distance [reach $inst]
+    if {![dict exists $worst $group] || $distance > [lindex [dict get $worst $group] 0]} { dict set worst $group [list $distance [$inst getName]] }
+    if {$distance > $limit && [incr far] <= 5} { fail [format "%s is %.1f um from the nearest spare cluster, over %.1f um" [$inst getName] $distance $limit] }
+}
+dict for {group item} $worst {
+    note [format "spares: farthest %s cell %.1f um from a cluster (%s)" $group {*}$item]
+}
+if {$far > 5} { fail "[expr {$far - 5}] more cells beyond their reach of a spare cluster" }
 
 if {$failures} {
     puts "check_floorplan: $failures failures"

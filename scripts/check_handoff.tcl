@@ -100,7 +100,23 @@ if {[info exists ::env(VIEW)]} {
                 link_design $design
                 set copies [get_cells -filter "ref_name == $design_name(partition)"]
                 if {![llength $copies]} { error "no $design_name(partition) instance" }
-                puts "check: [llength $copies] copies of $design_name(partition) linked from its own netlist"
+                # Spare cells: whole clusters at both levels
+                set spares {}
+                foreach {label pattern mix} [list top ${spare_prefix}* $spare_mix(top) partition \
+                        u_part0/${spare_prefix}* $spare_mix(partition)] {
+                    set count [llength [get_cells $pattern]]
+                    set clusters [llength [lsort -unique [lmap cell [get_cells $pattern] {
+                        regsub {_[A-Za-z0-9]+_[0-9]+$} [get_name $cell] ""
+                    }]]]
+                    set logic 0
+                    foreach {master number} $mix { incr logic $number }
+                    set ties [llength [get_cells $pattern -filter "ref_name == $spare_tie"]]
+                    if {$clusters == 0 || $count - $ties != $clusters * $logic} {
+                        error "$label netlist has $count spare cells in $clusters clusters, not $logic logic cells a cluster"
+                    }
+                    lappend spares "$label $clusters clusters of $count cells"
+                }
+                puts "check: [llength $copies] copies of $design_name(partition) linked from its own netlist, spares [join $spares {, }]"
             }
         }
     } message]} {
