@@ -228,6 +228,53 @@ tables (transitions up to 320 ps, clock transitions up to 100 ps, loads up
 to 100 fF) with 5% derates. Beyond them the analysis extrapolates, which
 was not compared.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 both levels carry clusters of spare cells (specification,
+Spare cells), so that a fix found after the base layers are made can be
+made in metal. The partition has 20 clusters of 41 cells (5.34 um2 each)
+and the top 15 clusters of 30 cells (3.43 um2 each). Instance names are
+``spare_NN_CELL_K``, for example ``spare_07_NAND2x1_3`` is the third
+``NAND2x1`` of cluster 7. Every logic input is tied low to a tie cell of its
+cluster (``spare_NN_TIELOx1_K``, net ``spare_NN_TIELOx1_K_net``) and every
+logic output is open. Spare flops have D tied and are on a chain and on a
+live clock. The clusters lie at these places (lower-left corner in the
+level's own coordinates, in um), with the clock of their flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - places
+     - flops on ``clk_adapt``
+   * - partition
+     - ``spare_00`` to ``spare_19``, 5 by 4
+     - x at 10.9 to 13.9, 31.0, 55.9, 78.6 and 101.4, y at 8.9 to 12.2, 35.9, 59.4, and 83.2 to 86.7
+     - clusters 01, 06, 07 and 12, beside the window SRAMs and the engines
+   * - top, centre column
+     - ``spare_00`` to ``spare_14``, 3 by 5
+     - x at 245.0, 264.3 and 281.8 (259.3 to 267.6 between the log SRAMs), y at 11.1, 32.1, 53.2 to 54.0, 74.3 to 77.8 and 95.3
+     - TOP_ADAPT_CLUSTERS
+
+The top's bands outside the centre column carry no cluster (specification,
+Spare cells).
+
+A metal-only change is asked for with the RTL change and the release it
+applies to. We then write the change as a patch to a copy of that release's
+RTL and as a change list for the ECO stage, which starts from the release's
+committed final top DEF (the layers that were made), picks each spare flop
+by its clock and then by distance, and every other spare by distance to the
+pins that it joins, connects them, and reroutes only the nets it touched.
+No cell is added, removed, moved or resized, so the base layers stay as
+they are. The change is signed off with the same limits, with ``frozen``
+comparing the result with that DEF (base layers, clock tree, ports, pins,
+pin order and outline), ``equiv`` against the changed RTL synthesized and
+``rtl`` against the changed RTL. The chip team then receives new metal
+layers in the GDS, the netlist, SPEF, timing models and SDC of the changed
+block, and its partitions are unchanged.
+
 Open items
 ----------
 

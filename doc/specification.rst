@@ -943,22 +943,25 @@ cells are LVT, so that a fix on a full path still meets setup.
      - top cluster
    * - ``SDFHx1`` (LVT)
      - 5
-     - 2
+     - 1
+   * - ``SDFHx4`` (LVT)
+     - 0
+     - 1
    * - ``NAND2x1``, ``NOR2x1``
      - 4 each
-     - 3 each
+     - 3 and 4
    * - ``AND2x2``, ``OR2x2``
      - 2 each
-     - 2 each
+     - 2 and 4
    * - ``XOR2x1``, ``XNOR2x1``
      - 2 each
      - 1 each
    * - ``INVx2``
      - 4
-     - 3
-   * - ``BUFx2`` (RVT), ``BUFx6f``
-     - 2 and 1
-     - 1 and 1
+     - 2
+   * - ``BUFx2`` (RVT), ``BUFx6f``, ``BUFx4f``
+     - 2, 1 and 0
+     - 1, 0 and 1
    * - ``AOI21x1``, ``OAI21x1``
      - 2 each
      - 1 each
@@ -973,12 +976,16 @@ cells are LVT, so that a fix on a full path still meets setup.
      - 4
    * - cells, area
      - 41, 5.34 um2
-     - SPARE_TOP_CELLS
+     - 30, 3.43 um2
 
 The top's mix follows the trial of the first planned change (``freq_hold``,
-see the release 1.3 record), which needs two flops and about a dozen
-two-input gates beside the register block, so the top cluster is richer in
-two-input gates than in flops. Every logic input is tied low through the
+see the release 1.3 record). It takes 16 cells beside the register block
+and the loops' shared ki decode: two flops, seven OR2, four NOR2, two NAND2
+and an OAI21. The new register drives eight gates on the paths by which ki
+enters both loops, which have as little as 53 ps of setup slack at SS, and
+in the trial only an x4 LVT flop kept that path positive. So every top
+cluster has one ``SDFHx4`` and is richer in OR2 and NOR2 than in other
+gates. Every logic input is tied low through the
 cluster's own tie cells, at most 16 inputs a tie, and every logic output is
 left open. A spare flop has D tied, SE on ``scan_en``, and its clock and scan
 input connected like any other flop. It takes the ungated clock of the 16
@@ -992,14 +999,19 @@ Clusters are placed by the scan swap stage, after the floorplan has fixed
 the outline from the synthesized area, so neither the synthesized netlist
 nor the outline holds them. The cluster centres lie on a grid over the
 partition's core (pitch 24 um, 5 by 4) and over the top's centre column
-(pitch 28 um, 2 by 4), and every standard cell of a partition and of the
+(pitch 26 um, 3 by 5), and every standard cell of a partition and of the
 centre column lies within 25 um of a cluster. A centre that falls on an
 SRAM, its halo or its hold-buffer band moves to the nearest free place. The
-top's two bands carry two clusters on each side of the column (pitch about
-120 um), so a band cell can be up to 65 um from a cluster. The bands hold
-only port buffers and repeaters of the top's long nets, whose fixes are a
-buffer on an existing net, and a band is only 16 rows high, so denser
-clusters would take room from the port buffers that must sit in slot order.
+top's bands outside the column hold no cluster. They hold only port buffers
+and repeaters of the top's long nets, and a spare flop there is a clock
+sink 100 to 240 um from the nearest register. In the first spare-cell run
+the top carried four clusters along each band, and the branches to their
+flops broke the slew limits (463 ps at a leaf buffer's input against
+320 ps, 115 ps at a spare flop's clock pin against 60 ps) and the port skew
+limit (a spare flop 204 ps after the mean against 114 ps), so the band
+clusters were dropped. A fix in a band is a buffer or
+an inverter on an existing net, which can take a spare from the nearest
+column cluster, up to 260 um away, or wait for a base-layer change.
 Clusters are fixed in place, and every cell but the flops is marked
 dont_touch, so buffer removal, repair and the tree leave them alone. The
 flops are left free of dont_touch because the tree and the chains connect

@@ -98,10 +98,10 @@ array set spare_mix {
         AO22x1_ASAP7_75t_L 2
     }
     top {
-        SDFHx1_ASAP7_75t_L 2
-        NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 3 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2
+        SDFHx4_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+        NAND2x1_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 4 AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 4
         XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1
-        INVx2_ASAP7_75t_L 3 BUFx2_ASAP7_75t_R 1 BUFx6f_ASAP7_75t_L 1
+        INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_R 1 BUFx4f_ASAP7_75t_L 1
         AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1
         AO22x1_ASAP7_75t_L 2
     }
@@ -110,13 +110,13 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_loads 16
 set spare_prefix spare_
 set spare_row_width 4.32
-# Cluster grid pitch over the logic, and along the top's north and south bands
-array set spare_pitch {partition 24.0 top 28.0}
-set spare_band_pitch 120.0
-# Every cell of the logic lies within spare_reach of a cluster, band cells
-# within spare_band_reach.
+# Cluster grid pitch over the partition's core and the top's centre column
+array set spare_pitch {partition 24.0 top 26.0}
+# Every cell of the logic lies within spare_reach of a cluster. The top's
+# bands outside the column have no cluster (flow/spares.tcl), so their cells
+# are held to spare_band_reach only.
 set spare_reach 25.0
-set spare_band_reach 65.0
+set spare_band_reach 260.0
 set spare_area_range {1.5 3.0}
 
 # pins

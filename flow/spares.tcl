@@ -2,8 +2,10 @@
 #
 # Each cluster holds the level's fixed mix (spare_mix), packed into rows of
 # at most spare_row_width. The cluster centres lie on a grid over the
-# partition's core, or over the top's centre column, with a sparser row of
-# clusters along each of the top's bands. A centre that falls on a macro,
+# partition's core, or over the top's centre column. The top's bands away
+# from the column get none, because a spare flop there is a clock sink far
+# from any register, which broke the clock slew and port skew limits at
+# sign-off when it was tried. A centre that falls on a macro,
 # its halo, a hold-buffer band, a channel or a tap moves to the nearest free
 # place. Cells are fixed, and all but the flops are marked dont_touch after
 # they are tied, so that repair and buffer removal leave them alone. Spare
@@ -142,7 +144,7 @@ proc find_place {tx ty} {
 }
 
 # Cluster centres
-# A region is a box, the grid's pitch, and a flag for one row of centres.
+# A region is a box and the grid's pitch.
 set core [$block getCoreArea]
 set regions {}
 if {$level eq "partition"} {
@@ -150,13 +152,7 @@ if {$level eq "partition"} {
 } else {
     set column_x1 [[[$block findInst u_part1] getBBox] xMax]
     set column_x2 [[[$block findInst u_part2] getBBox] xMin]
-    set parts_y1 [[[$block findInst u_part0] getBBox] yMin]
-    set parts_y2 [[[$block findInst u_part0] getBBox] yMax]
     lappend regions [list $column_x1 [$core yMin] $column_x2 [$core yMax] $spare_pitch($level)]
-    foreach {y1 y2} [list $parts_y2 [$core yMax] [$core yMin] $parts_y1] {
-        lappend regions [list [$core xMin] $y1 $column_x1 $y2 $spare_band_pitch]
-        lappend regions [list $column_x2 $y1 [$core xMax] $y2 $spare_band_pitch]
-    }
 }
 set centres {}
 foreach region $regions {
