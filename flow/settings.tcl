@@ -110,8 +110,10 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_loads 16
 set spare_prefix spare_
 set spare_row_width 4.32
-# Cluster grid pitch over the partition's core and the top's centre column
-array set spare_pitch {partition 24.0 top 26.0}
+# Cluster grid pitch over the partition's core and the top's centre column,
+# and the width of the north band beside the column that takes one more
+array set spare_pitch {partition 24.0 top 27.0}
+set spare_band_width 26.0
 # Every cell of the logic lies within spare_reach of a cluster. The top's
 # bands outside the column have no cluster (flow/spares.tcl), so their cells
 # are held to spare_band_reach only.

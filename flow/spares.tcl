@@ -2,10 +2,11 @@
 #
 # Each cluster holds the level's fixed mix (spare_mix), packed into rows of
 # at most spare_row_width. The cluster centres lie on a grid over the
-# partition's core, or over the top's centre column. The top's bands away
-# from the column get none, because a spare flop there is a clock sink far
-# from any register, which broke the clock slew and port skew limits at
-# sign-off when it was tried. A centre that falls on a macro,
+# partition's core, or over the top's centre column, with one more in the
+# north band on each side of the column. The rest of the top's bands gets
+# none, because a spare flop there is a clock sink far from any register,
+# which broke the clock slew and port skew limits at sign-off when it was
+# tried. A centre that falls on a macro,
 # its halo, a hold-buffer band, a channel or a tap moves to the nearest free
 # place. Cells are fixed, and all but the flops are marked dont_touch after
 # they are tied, so that repair and buffer removal leave them alone. Spare
@@ -153,6 +154,13 @@ if {$level eq "partition"} {
     set column_x1 [[[$block findInst u_part1] getBBox] xMax]
     set column_x2 [[[$block findInst u_part2] getBBox] xMin]
     lappend regions [list $column_x1 [$core yMin] $column_x2 [$core yMax] $spare_pitch($level)]
+
+    # The placer pulls some of the tap adaptation's capture registers into
+    # the north band beside the column, towards the partitions' adapt_ pins.
+    set band_y1 [[[$block findInst u_part0] getBBox] yMax]
+    set width [dbu $spare_band_width]
+    lappend regions [list [expr {$column_x1 - $width}] $band_y1 $column_x1 [$core yMax] $spare_band_width]
+    lappend regions [list $column_x2 $band_y1 [expr {$column_x2 + $width}] [$core yMax] $spare_band_width]
 }
 set centres {}
 foreach region $regions {
