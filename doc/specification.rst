@@ -999,19 +999,26 @@ Clusters are placed by the scan swap stage, after the floorplan has fixed
 the outline from the synthesized area, so neither the synthesized netlist
 nor the outline holds them. The cluster centres lie on a grid over the
 partition's core (pitch 24 um, 5 by 4) and over the top's centre column
-(pitch 26 um, 3 by 5), and every standard cell of a partition and of the
-centre column lies within 25 um of a cluster. A centre that falls on an
-SRAM, its halo or its hold-buffer band moves to the nearest free place. The
-top's bands outside the column hold no cluster. They hold only port buffers
-and repeaters of the top's long nets, and a spare flop there is a clock
-sink 100 to 240 um from the nearest register. In the first spare-cell run
-the top carried four clusters along each band, and the branches to their
-flops broke the slew limits (463 ps at a leaf buffer's input against
-320 ps, 115 ps at a spare flop's clock pin against 60 ps) and the port skew
-limit (a spare flop 204 ps after the mean against 114 ps), so the band
-clusters were dropped. A fix in a band is a buffer or
-an inverter on an existing net, which can take a spare from the nearest
-column cluster, up to 260 um away, or wait for a base-layer change.
+(pitch 27 um across and 36 um along it, 3 by 3), and the top has one more
+cluster in the north and in the south band on each side of the column, in
+boxes 26 um wide. The placer pulls some registers of the column out into
+those corners of the bands: tap adaptation capture registers north,
+towards the partitions' ``adapt_`` pins, and the upper bits of the answer
+delay line south, towards the ``fec_`` pins that carry the answer. In two
+runs without the band clusters such registers lay up to 31 um from the
+nearest column cluster. Every standard cell of a partition, and every cell
+of the top's centre column, register block, phase loops, tap adaptation and
+logger, lies within 25 um of a cluster. A centre that falls on an SRAM, its
+halo or its hold-buffer band moves to the nearest free place. The rest of the top's bands holds no cluster. It holds
+only port buffers and repeaters of the top's long nets, and a spare flop
+there is a clock sink 100 to 240 um from the nearest register. In the first
+spare-cell run the top carried four clusters along each band, and the
+branches to their flops broke the slew limits (463 ps at a leaf buffer's
+input against 320 ps, 115 ps at a spare flop's clock pin against 60 ps) and
+the port skew limit (a spare flop 204 ps after the mean against 114 ps), so
+those clusters were dropped. A fix out in a band is a buffer or an inverter
+on an existing net, which can take a spare from the nearest column cluster,
+up to 260 um away, or wait for a base-layer change.
 Clusters are fixed in place, and every cell but the flops is marked
 dont_touch, so buffer removal, repair and the tree leave them alone. The
 flops are left free of dont_touch because the tree and the chains connect

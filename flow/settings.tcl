@@ -110,13 +110,15 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_loads 16
 set spare_prefix spare_
 set spare_row_width 4.32
-# Cluster grid pitch over the partition's core and the top's centre column,
-# and the width of the north band beside the column that takes one more
+# Cluster grid pitch across and along the partition's core and the top's
+# centre column, and the width of the band boxes beside the column that
+# take one cluster each
 array set spare_pitch {partition 24.0 top 27.0}
+array set spare_pitch_along {partition 24.0 top 36.0}
 set spare_band_width 26.0
 # Every cell of the logic lies within spare_reach of a cluster. The top's
-# bands outside the column have no cluster (flow/spares.tcl), so their cells
-# are held to spare_band_reach only.
+# bands away from the column have no cluster (flow/spares.tcl), so their
+# cells are held to spare_band_reach only.
 set spare_reach 25.0
 set spare_band_reach 260.0
 set spare_area_range {1.5 3.0}

@@ -3,12 +3,12 @@
 # Each cluster holds the level's fixed mix (spare_mix), packed into rows of
 # at most spare_row_width. The cluster centres lie on a grid over the
 # partition's core, or over the top's centre column, with one more in the
-# north band on each side of the column. The rest of the top's bands gets
-# none, because a spare flop there is a clock sink far from any register,
-# which broke the clock slew and port skew limits at sign-off when it was
-# tried. A centre that falls on a macro,
-# its halo, a hold-buffer band, a channel or a tap moves to the nearest free
-# place. Cells are fixed, and all but the flops are marked dont_touch after
+# north and the south band on each side of the column. The rest of the
+# top's bands gets none, because a spare flop there is a clock sink far from
+# any register, which broke the clock slew and port skew limits at sign-off
+# when it was tried. A centre that falls on a macro, its halo, a
+# hold-buffer band, a channel or a tap moves to the nearest free place.
+# Cells are fixed, and all but the flops are marked dont_touch after
 # they are tied, so that repair and buffer removal leave them alone. Spare
 # flops get their clock at the scan stitch and stay free of dont_touch,
 # since the tree and the chains must connect them.
@@ -145,28 +145,33 @@ proc find_place {tx ty} {
 }
 
 # Cluster centres
-# A region is a box and the grid's pitch.
+# A region is a box and the grid's pitch across and along it.
 set core [$block getCoreArea]
 set regions {}
 if {$level eq "partition"} {
-    lappend regions [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] $spare_pitch($level)]
+    lappend regions [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] $spare_pitch($level) $spare_pitch_along($level)]
 } else {
     set column_x1 [[[$block findInst u_part1] getBBox] xMax]
     set column_x2 [[[$block findInst u_part2] getBBox] xMin]
-    lappend regions [list $column_x1 [$core yMin] $column_x2 [$core yMax] $spare_pitch($level)]
+    lappend regions [list $column_x1 [$core yMin] $column_x2 [$core yMax] $spare_pitch($level) $spare_pitch_along($level)]
 
-    # The placer pulls some of the tap adaptation's capture registers into
-    # the north band beside the column, towards the partitions' adapt_ pins.
-    set band_y1 [[[$block findInst u_part0] getBBox] yMax]
+    # The placer pulls some registers of the column out into the bands
+    # beside it: tap adaptation capture registers north, towards the
+    # partitions' adapt_ pins, and the answer delay line south, towards the
+    # answer's fec_ pins.
     set width [dbu $spare_band_width]
-    lappend regions [list [expr {$column_x1 - $width}] $band_y1 $column_x1 [$core yMax] $spare_band_width]
-    lappend regions [list $column_x2 $band_y1 [expr {$column_x2 + $width}] [$core yMax] $spare_band_width]
+    set north_y [[[$block findInst u_part0] getBBox] yMax]
+    set south_y [[[$block findInst u_part0] getBBox] yMin]
+    foreach {y1 y2} [list $north_y [$core yMax] [$core yMin] $south_y] {
+        lappend regions [list [expr {$column_x1 - $width}] $y1 $column_x1 $y2 $spare_band_width $spare_band_width]
+        lappend regions [list $column_x2 $y1 [expr {$column_x2 + $width}] $y2 $spare_band_width $spare_band_width]
+    }
 }
 set centres {}
 foreach region $regions {
-    lassign $region x1 y1 x2 y2 pitch
+    lassign $region x1 y1 x2 y2 pitch pitch_along
     set columns [expr {int(ceil(($x2 - $x1) / double([dbu $pitch])))}]
-    set lines [expr {int(ceil(($y2 - $y1) / double([dbu $pitch])))}]
+    set lines [expr {int(ceil(($y2 - $y1) / double([dbu $pitch_along])))}]
     for {set j 0} {$j < $lines} {incr j} {
         for {set i 0} {$i < $columns} {incr i} {
             lappend centres [list [expr {$x1 + ($i + 0.5) * ($x2 - $x1) / $columns}] [expr {$y1 + ($j + 0.5) * ($y2 - $y1) / $lines}]]
