@@ -234,7 +234,7 @@ Spare cells and metal-only changes
 From release 1.3 both levels carry clusters of spare cells (specification,
 Spare cells), so that a fix found after the base layers are made can be
 made in metal. The partition has 20 clusters of 41 cells (5.34 um2 each)
-and the top 15 clusters of 30 cells (3.43 um2 each). Instance names are
+and the top 13 clusters of 30 cells (3.43 um2 each). Instance names are
 ``spare_NN_CELL_K``, for example ``spare_07_NAND2x1_3`` is the third
 ``NAND2x1`` of cluster 7. Every logic input is tied low to a tie cell of its
 cluster (``spare_NN_TIELOx1_K``, net ``spare_NN_TIELOx1_K_net``) and every
@@ -253,13 +253,13 @@ level's own coordinates, in um), with the clock of their flops.
      - ``spare_00`` to ``spare_19``, 5 by 4
      - x at 10.9 to 13.9, 31.0, 55.9, 78.6 and 101.4, y at 8.9 to 12.2, 35.9, 59.4, and 83.2 to 86.7
      - clusters 01, 06, 07 and 12, beside the window SRAMs and the engines
-   * - top, centre column
-     - ``spare_00`` to ``spare_14``, 3 by 5
-     - x at 245.0, 264.3 and 281.8 (259.3 to 267.6 between the log SRAMs), y at 11.1, 32.1, 53.2 to 54.0, 74.3 to 77.8 and 95.3
-     - TOP_ADAPT_CLUSTERS
+   * - top
+     - ``spare_00`` to ``spare_08`` over the centre column, 3 by 3, and ``spare_09`` to ``spare_12`` in the bands beside it
+     - column: x at 244.8, 264.2 and 281.7, y at 18.1 and 88.3, and the middle row at x 259.1 to 267.9, y 53.2 to 54.0, between the log SRAMs; bands: x at 221.3 (west) and 303.9 (east), y at 103.7 (north, 09 and 10) and 2.7 (south, 11 and 12)
+     - clusters 01, 03, 04, 08, 09 and 10, beside the tap adaptation
 
-The top's bands outside the centre column carry no cluster (specification,
-Spare cells).
+The rest of the top's bands carries no cluster (specification, Spare
+cells).
 
 A metal-only change is asked for with the RTL change and the release it
 applies to. We then write the change as a patch to a copy of that release's

@@ -979,15 +979,14 @@ cells are LVT, so that a fix on a full path still meets setup.
      - 30, 3.43 um2
 
 The top's mix follows the trial of the first planned change (``freq_hold``,
-see the release 1.3 record). It takes 16 cells beside the register block
-and the loops' shared ki decode: two flops, seven OR2, four NOR2, two NAND2
-and an OAI21. The new register drives eight gates on the paths by which ki
+see the release 1.3 record). It takes 17 cells beside the register block
+and the loops' shared ki decode: two flops, eight OR2, four NOR2, two NAND2
+and an OAI21. The new register drives nine gates on the paths by which ki
 enters both loops, which have as little as 53 ps of setup slack at SS, and
 in the trial only an x4 LVT flop kept that path positive. So every top
 cluster has one ``SDFHx4`` and is richer in OR2 and NOR2 than in other
-gates. Every logic input is tied low through the
-cluster's own tie cells, at most 16 inputs a tie, and every logic output is
-left open. A spare flop has D tied, SE on ``scan_en``, and its clock and scan
+gates. Every logic input is tied low through the cluster's own tie cells,
+at most 16 inputs a tie, and every logic output is left open. A spare flop has D tied, SE on ``scan_en``, and its clock and scan
 input connected like any other flop. It takes the ungated clock of the 16
 registers nearest to its cluster (``clk``, or ``clk_adapt`` where those
 registers use it, which at the top is the output of the top's own

@@ -824,6 +824,7 @@ step answer_join answer OR2 OR2 [list A $answer_source B sample] [list $answer_j
 # A gated copy feeds the loop pins of its nets. Where one of its nets is
 # driven by a buffer from another of them, the copy drives that buffer
 # instead, and the buffer's other loads go to the ungated net.
+set split_slack 100.0
 dict for {group keys} $groups {
     lassign $group bit inverted
     set ki_net [qn_net [lindex [registers_matching "^ki\\\[$bit\\\]"] 0]]
@@ -844,7 +845,22 @@ dict for {group keys} $groups {
         }
     }
     set kind [expr {$inverted ? "OR2" : "NOR2"}]
-    step ki${bit}_[expr {$inverted ? "inverted" : "true"}] ki_entry $kind $kind [list A $ki_net B freq_hold] $moves $others
+    set name ki${bit}_[expr {$inverted ? "inverted" : "true"}]
+
+    # A pin with little setup slack gets a copy of its own, since one copy
+    # that drives every pin is slower than the buffer it stands in for.
+    set tight {}
+    set loose {}
+    foreach pin $moves {
+        set slack [dict get [pin_slacks $pin] setup SS]
+        if {[string is double -strict $slack] && $slack < $split_slack} { lappend tight $pin } else { lappend loose $pin }
+    }
+    if {[llength $tight] && [llength $loose]} {
+        step ${name}_tight ki_entry $kind $kind [list A $ki_net B freq_hold] $tight
+        step $name ki_entry $kind $kind [list A $ki_net B freq_hold] $loose $others
+    } else {
+        step $name ki_entry $kind $kind [list A $ki_net B freq_hold] $moves $others
+    }
 }
 
 set plan_names [lmap entry $plan { dict get $entry name }]

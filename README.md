@@ -26,6 +26,15 @@ and partition layout are those of release 1.1. The top was laid out again
 on the partition's new models by the same flow, except that its global
 route now allows a short clock branch 100 um more detour
 (runs/release_1.2.rst).
+**Release 1.3** adds spare cells to the base layers of both levels, so
+that a later fix can be made in metal alone: 20 clusters of 41 cells in
+each partition and 13 clusters of 30 cells in the top, tied, fixed and on
+the scan chains, 1.9% and 2.2% of the routed cell area (specification,
+Spare cells; integration notes, Spare cells and metal-only changes). Its
+record run gave SIGNOFF PASS at both levels and passed every own check
+(runs/release_1.3.rst), and the clean run at the release commit is
+recorded there once it has run.
+Release 1.2 stays buildable from its own commit, 52cf966, as below.
 Release 1.1 stays buildable from its own commit, 959685e, and release 1.0
 from 530266f, each with `git checkout` and `make signoff`
 (runs/release_1.1.rst, runs/release_1.0.rst).
