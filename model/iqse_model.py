@@ -378,6 +378,7 @@ class Iqse:
         self.adapt_enable = 1
         self.log_enable = 0
         self.restart_pending = 0
+        self.freq_hold = 0
         self.kp = 8
         self.ki = 1
         self.mu = 4
@@ -423,7 +424,8 @@ class Iqse:
         if address == ADDR_ID:
             return STATUS_READ, ID_VALUE, True
         if address == ADDR_CONTROL:
-            value = self.adapt_enable | (self.log_enable << 1) | (self.restart_pending << 2)
+            value = (self.adapt_enable | (self.log_enable << 1) | (self.restart_pending << 2)
+                     | (self.freq_hold << 3))
             return STATUS_READ, value, True
         if address == ADDR_LOOP_GAIN:
             return STATUS_READ, self.kp | (self.ki << 4), True
@@ -625,6 +627,7 @@ class Iqse:
                 self.log_count = 0
             self.adapt_enable = data & 1
             self.log_enable = log_enable
+            self.freq_hold = (data >> 3) & 1
             if (data >> 2) & 1:
                 self.restart_pending = 1
         elif address == ADDR_LOOP_GAIN:
@@ -663,14 +666,16 @@ class Iqse:
         errors = self.errors.pop(error_cycle, (0, 0))
         if self.loop_zero_through is not None and error_cycle <= self.loop_zero_through:
             errors = (0, 0)
+        # freq_hold gates ki alone, so LOOP_GAIN still reads back the written ki
+        ki = 0 if self.freq_hold else self.ki
         for polarization in range(2):
             error = errors[polarization]
             phase = self.phase[polarization]
             self.sincos[polarization] = sincos_of_phase(phase)
             new_phase = wrap24(phase + self.prop[polarization] + self.freq[polarization])
             new_freq = self.freq[polarization]
-            if self.ki:
-                new_freq = wrap24(new_freq + (error << (self.ki - 1)))
+            if ki:
+                new_freq = wrap24(new_freq + (error << (ki - 1)))
             self.prop[polarization] = wrap24(error << self.kp)
             self.freq[polarization] = new_freq
             self.phase[polarization] = new_phase

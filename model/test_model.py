@@ -93,3 +93,79 @@ def test_packet_read_of_id():
                       "zero": 0, "data": 0x49515345}
     assert (answer.x_dec >> 12) & 0xFF == 0 and (answer.y_dec >> 12) & 0xFF == 0
     assert [out.valid for out in outputs[c0 + 7:c0 + 10]] == [0, 1, 1]
+
+
+# Frequency hold
+
+def hold_stimulus(events, length, seed=31):
+    """Traffic with a 1 MHz carrier offset and overhead packets at the cycles of `events`."""
+    from stimulus import Link, Polarization
+    link = Link(seed, Polarization(frequency=1e6, noise=1.0), Polarization(frequency=1e6, noise=1.0))
+    frames = link.frames(length)
+    stimulus = []
+    for cycle, frame in enumerate(frames):
+        rx_x, rx_y = model.pack_slots(frame[0]), model.pack_slots(frame[1])
+        overhead = int(cycle in events)
+        if overhead:
+            rx_x, rx_y = model.insert_packet(rx_x, rx_y, events[cycle])
+        stimulus.append((int(cycle >= 6), 1, overhead, rx_x, rx_y))
+    return stimulus
+
+
+def stepped(stimulus):
+    iqse = model.Iqse()
+    frequencies, phases, outputs = [tuple(iqse.freq)], [tuple(iqse.phase)], []
+    for line in stimulus:
+        outputs.append(iqse.step(*line))
+        frequencies.append(tuple(iqse.freq))
+        phases.append(tuple(iqse.phase))
+    return iqse, frequencies, phases, outputs
+
+
+def read_data(outputs, cycle):
+    return model.split_answer(model.answer_bits(outputs[cycle + 8].x_soft, outputs[cycle + 8].y_soft))["data"]
+
+
+def test_freq_hold_edges():
+    set_cycle, clear_cycle = 300, 400
+    write = model.OPCODE_WRITE
+    read = model.OPCODE_READ
+    events = {set_cycle: model.make_packet(write, model.ADDR_CONTROL, 9),
+              set_cycle + 1: model.make_packet(read, model.ADDR_FREQ_X),
+              set_cycle + 2: model.make_packet(read, model.ADDR_CONTROL),
+              set_cycle + 3: model.make_packet(read, model.ADDR_LOOP_GAIN),
+              clear_cycle: model.make_packet(write, model.ADDR_CONTROL, 1),
+              clear_cycle + 1: model.make_packet(read, model.ADDR_FREQ_X),
+              clear_cycle + 2: model.make_packet(read, model.ADDR_FREQ_X)}
+    _, frequencies, phases, outputs = stepped(hold_stimulus(events, 460))
+
+    # frequencies[e] is the register as held in cycle e
+    held = frequencies[set_cycle + 2]
+    assert held != frequencies[set_cycle + 1] and all(held)
+    assert all(value == held for value in frequencies[set_cycle + 2:clear_cycle + 3])
+    assert len(set(phases[set_cycle + 2:clear_cycle + 3])) > 50
+    assert frequencies[clear_cycle + 3] != held
+    assert read_data(outputs, set_cycle + 1) == held[0]
+    assert read_data(outputs, set_cycle + 2) == 9
+    assert read_data(outputs, set_cycle + 3) == 0x18
+    assert read_data(outputs, clear_cycle + 1) == held[0]
+    assert read_data(outputs, clear_cycle + 2) == frequencies[clear_cycle + 3][0]
+
+
+def test_freq_hold_restart_and_reset():
+    write = model.OPCODE_WRITE
+    together = 300
+    events = {together: model.make_packet(write, model.ADDR_CONTROL, 1 | 4 | 8)}
+    stimulus = hold_stimulus(events, 520)
+    # c0 is cycle 9, so the request is taken at the start of window 5
+    restart = 9 + 5 * model.WINDOW
+    iqse, frequencies, _, _ = stepped(stimulus[:480])
+    assert frequencies[restart - 1] == frequencies[together + 2] and all(frequencies[restart - 1])
+    assert all(value == (0, 0) for value in frequencies[restart:])
+    assert ("restart", restart, 5) in iqse.events
+    assert iqse.freq_hold == 1 and iqse.restart_pending == 0
+
+    for line in [(0,) + stimulus[480][1:]] * 6:
+        iqse.step(*line)
+    assert iqse.freq_hold == 0 and iqse.freq == [0, 0]
+    assert iqse.register_value(model.ADDR_CONTROL)[1] == 1
