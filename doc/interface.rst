@@ -192,6 +192,34 @@ returns the register as it was after every write of cycles before n. For
 registers that hardware changes, the value returned is the one held in cycle
 n+1.
 
+Frequency hold
+~~~~~~~~~~~~~~
+
+From release 1.4, ``CONTROL[3]`` (freq_hold) holds the frequency registers
+of both phase loops, for example while the upstream carrier recovery
+retunes. A write to ``CONTROL`` sets freq_hold from bit 3 of its data, like
+adapt_enable and log_enable, and the bit reads back as written. Restart
+(``CONTROL[2]``) does not change it. While freq_hold is 1 the loops take ki
+as 0, so ``FREQ_X`` and ``FREQ_Y`` keep their value, while the proportional
+path and the phase accumulators go on and the accumulators add the held
+frequency. Reset and a taken restart still clear the frequency registers
+with freq_hold at 1, and reset clears freq_hold. ``LOOP_GAIN`` reads back
+the ki that was written, whatever freq_hold is. With freq_hold at 0 the
+block behaves exactly as release 1.3. In release 1.3 the bit reads 0 and
+ignores writes.
+
+In the terms of "Order of packets", a write in cycle n that sets freq_hold
+takes effect before any packet of cycle n+1. The loops last change the
+frequency registers at edge n+2, so a read of ``FREQ_X`` or ``FREQ_Y`` in
+cycle n+1 or later returns the value that the register holds in cycle n+2.
+A read in cycle n itself returns the value of cycle n+1, which can still
+differ from the held one. A write in
+cycle n that clears freq_hold lets the loops change the registers again
+from edge n+3, so a read in cycle n+1 still returns the held value and a
+read in cycle n+2 can return the first new one. A read of ``CONTROL`` in
+cycle n returns freq_hold as it was after every write of cycles before n,
+like the other bits.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -213,7 +241,7 @@ Reset values are in brackets.
    * - 0x001
      - ``CONTROL``
      - rw
-     - ``[0]`` adapt_enable [1], ``[1]`` log_enable [0], ``[2]`` restart [0]: writing 1 requests a restart at the next window start, the bit reads 1 until the restart is taken and then clears itself; writing 0 leaves a pending request in place
+     - ``[0]`` adapt_enable [1], ``[1]`` log_enable [0], ``[2]`` restart [0]: writing 1 requests a restart at the next window start, the bit reads 1 until the restart is taken and then clears itself; writing 0 leaves a pending request in place; ``[3]`` freq_hold [0], from release 1.4 (see "Frequency hold")
    * - 0x002
      - ``LOOP_GAIN``
      - rw
