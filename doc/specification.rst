@@ -1023,6 +1023,45 @@ dont_touch, so buffer removal, repair and the tree leave them alone. The
 flops are left free of dont_touch because the tree and the chains connect
 them, and OpenROAD refuses a connection to a dont_touch cell.
 
+Frequency hold (release 1.4)
+----------------------------
+
+Release 1.4 adds ``CONTROL[3]`` (freq_hold, see the interface's "Frequency
+hold") as a metal-only change of release 1.3, so its RTL is written to the
+registers that the change builds from spare cells, because ``equiv``
+compares register by register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loaded
+     - built from
+   * - ``freq_hold``
+     - at edge n+2 of a ``CONTROL`` write with bit 3 of its data, cleared by reset
+     - an ``SDFHx4`` beside the ``CONTROL`` registers, with a NAND2, an OAI21 and an OR2 for its next state
+   * - ``u_registers.hold_read_2``
+     - at every edge with a ``CONTROL`` read and freq_hold (edge n+2 of the read)
+     - an ``SDFHx1`` beside the answer delay line, with a NAND2 and an OR2
+
+The loops take ki gated to 0 while freq_hold is 1. The flattened top has no
+single frequency enable (the ``ki != 0`` enable is folded into each
+frequency register's own logic), so the change puts an OR2 on each
+inverted and a NOR2 on each true net by which ki enters the loops, and
+moves the loops' pins to them. ``LOOP_GAIN`` keeps reading the ungated ki.
+The read-back goes through its own register and an OR2 into bit 3 of
+``answer_3``, not into the read select before ``data_2``, which is the top's
+tightest setup path, so the answer stays in cycle n+8.
+
+The change is a patch to a copy of the release 1.3 RTL (``eco/``). The
+ECO stage starts from release 1.3's final top as the flow builds it, joins
+the spare cells and existing pins by a change list whose cells and nets
+are found by query, and reroutes only the nets it touched. It adds,
+removes, moves and resizes no cell. Its sign-off compares the result with
+release 1.3's committed final top DEF (``frozen``: base layers, placement,
+clock tree, ports, pins, pin order and outline), with the patched RTL
+synthesized (``equiv``) and with the patched RTL (``rtl``).
+
 Skew readout
 ------------
 
