@@ -260,8 +260,48 @@ views are estimates.
      - +9.4 and +9.4 (sign-off), +9.3 (flat)
      - 0
      - 0 router
+   * - spares-1
+     - both
+     - first spare-cell run: partition 5 by 4 clusters, top 3 by 5 over the column and four more along each band; partition SIGNOFF PASS with --record; top failed electrical and clocks on the band clusters' flops
+     - 42,447 (partition)
+     - 5,638 (partition, sign-off)
+     - +30.1 (partition, sign-off)
+     - 0
+     - +5.1 (partition, sign-off)
+     - 0
+     - 0 router
+   * - spares-2
+     - iqse
+     - top with 3 by 5 clusters over the column alone; flat timing passed; floorplan check failed on eight tap adaptation registers 25.2 to 30.7 um from a cluster
+     - not counted
+     - not counted
+     - +14.9 (flat)
+     - 0
+     - +5.1 (flat)
+     - 0
+     - 0 router
+   * - spares-3
+     - iqse
+     - 3 by 4 over the column and one cluster north of it on each side; floorplan check at detailed placement failed on the answer delay line's upper bits, 25.2 to 31.2 um from a cluster; stopped after routing
+     - not counted
+     - not counted
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+   * - release-1.3-record
+     - both
+     - partition of spares-1; top with 3 by 3 over the column and one cluster in each band corner beside it; SIGNOFF PASS at both levels, top with --record; every own check passes
+     - 4 x 42,447 and 15,445, of which 4 x 820 and 390 spare cells
+     - 5,638 and 2,001 (sign-off)
+     - +30.1 and +22.6 (sign-off and flat)
+     - 0
+     - +5.1 and +5.7 (sign-off), +5.1 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,
 clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst,
-release_1.0.rst, eco_drt1231.rst, release_1.1.rst and release_1.2.rst. Cell counts of the top are after detailed routing, without taps and fill.
+release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst and release_1.3.rst. Cell counts of the top are after detailed routing, without taps and fill.
