@@ -185,6 +185,10 @@ ci-model:
 ci-function:
 	signoff run signoff/iqse.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_function
 	signoff run signoff/iqse_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_partition_function
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/iqse_eco.toml --only design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_eco_function
+	signoff run signoff/iqse_eco.toml -D design=eco/design_freq_hold.json --only design,bench -j 8 \
+		--out $(SIGNOFF_OUT)/iqse_eco_freq_hold_function
 
 ci-views: $(P)/5_scan_stitch.odb flow/views.tcl
 	@mkdir -p $(P)/views
@@ -209,14 +213,20 @@ ci-floorplan: check-floorplan-partition
 # top clock tree, routing and hand-off
 -include flow/route_top.mk
 
+# release 1.4 change on release 1.3's top
+-include eco/eco.mk
+-include eco/route.mk
+
 # hand-off views of both levels
 -include flow/handoff.mk
 
 # sign-off
 # Every level from the checkout to GDS, then signoff on each level and the
-# own checks. Every step runs, and the target fails if any did.
-SIGNOFF_STEPS := signoff-partition signoff-top check-flat check-scan check-four-state check-vt check-floorplan
-.PHONY: signoff signoff-partition signoff-top
+# own checks. Every step runs, and the target fails if any did. Release 1.4
+# signs off the ECO's top, and release 1.3's top has signoff-base.
+SIGNOFF_STEPS := signoff-partition signoff-eco check-flat-eco check-scan-eco check-four-state-eco check-vt-eco \
+	check-floorplan-eco
+.PHONY: signoff signoff-partition signoff-top signoff-base
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -229,3 +239,5 @@ signoff-partition: $(P)/6_final.gds $(P)/final/iqse_partition.lef
 
 signoff-top: $(T)/6_final.gds
 	signoff run signoff/iqse.toml -j 8
+
+signoff-base: signoff-top

@@ -1,11 +1,14 @@
 # Release 1.4: the top with freq_hold made in spare cells and metal on
 # release 1.3's final top
 include = "signoff/iqse.limits.toml"
-design = "eco/design.json"
+design = "$design"
 patience = 4
 
-# The routed partition's views, as release 1.3 built them
+# The routed partition's views, as release 1.3 built them. make signoff
+# runs bench and gatesim once more with -D design=eco/design_freq_hold.json,
+# whose bench is freq_hold's.
 [vars]
+design = "eco/design.json"
 partition_views = "build/flow/partition/final"
 eco_dir = "build/eco/flow/top"
 
@@ -18,9 +21,11 @@ gds = "$eco_dir/6_final.gds"
 # Against release 1.3's final top. The layers named here are held, not
 # changed: the change reaches the cells' pins on M1 and routes on M2 to M7,
 # so only the contact layer and the grid's layers from V7 up stay as they
-# were, with base layers, placement, clock tree, ports and pins.
+# were, with base layers, placement, clock tree, ports and pins. The start
+# is the committed eco/base/iqse_1.3.def.gz as make unpacks it, because
+# signoff does not read a gzipped DEF.
 [frozen]
-start = "eco/base/iqse_1.3.def.gz"
+start = "build/eco/base/iqse_1.3.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.4 joins spare cells by metal alone: the base layers, placement, clock tree cells and sinks, ports, pins and outline are those of release 1.3, and the signal routing layers M1 to M7 with the vias V1 to V6 are the only masks that change"
@@ -46,6 +51,13 @@ name = "iqse_partition"
 lef = "$partition_views/iqse_partition.lef"
 gds = "build/flow/partition/6_final.gds"
 lib = { slow = "$partition_views/iqse_partition.SS.lib", fast = "$partition_views/iqse_partition.FF.lib", typical = "$partition_views/iqse_partition.TT.lib" }
+
+# freq_hold's own bench, beside the locked one
+[[extra_bench]]
+top = "iqse_freq_hold_tb"
+files = ["tb/iqse_freq_hold_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=freq_hold", "+test=freq_hold_reset"]
 
 [[inserted]]
 hold = { scan_en = 0 }
