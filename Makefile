@@ -223,9 +223,15 @@ ci-floorplan: check-floorplan-partition
 # sign-off
 # Every level from the checkout to GDS, then signoff on each level and the
 # own checks. Every step runs, and the target fails if any did. Release 1.4
-# signs off the ECO's top, and release 1.3's top has signoff-base.
+# signs off the ECO's top. RELEASE=1.3 signs off and hands off release 1.3's
+# top, the base of the ECO, as that release did.
+RELEASE ?= 1.4
+ifeq ($(RELEASE),1.3)
+SIGNOFF_STEPS := signoff-partition signoff-top check-flat check-scan check-four-state check-vt check-floorplan
+else
 SIGNOFF_STEPS := signoff-partition signoff-eco check-flat-eco check-scan-eco check-four-state-eco check-vt-eco \
 	check-floorplan-eco
+endif
 .PHONY: signoff signoff-partition signoff-top signoff-base
 signoff:
 	@failed=""; \

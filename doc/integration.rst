@@ -187,6 +187,12 @@ with the pins, capacitances and clock tree arcs that ``write_timing_model``
 gives. Each data port is timed at every point of a grid of clock pin
 transitions (1 to 100 ps), data pin transitions (1 to 320 ps) and output
 loads (1 to 100 fF), in both modes, and each arc takes the worse mode.
+In the hand-off views every check and late arc then carries 2 ps more and
+every early arc 2 ps less, because interpolating between the grid's points
+left release 1.3's partition model up to 1.1 ps optimistic on the hold of
+two outputs (``adapt_grad_data[23]`` and ``[31]``) at the loads that the
+top gives them. The partition's final views, which the top's own flow and
+sign-off read, carry no margin, and flat timing covers the top there.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +229,8 @@ top gives each pin (``build/handoff/model_vs_flat.rpt``; run record "Timing
 models against flat timing"). It fails where a model promises more than
 1.0 ps more slack than flat timing. In release 1.2 no bit does, and the
 largest pessimism is 38.6 ps at SS, behind the BUFx2 on the partition's
-``clk_adapt`` pin. The chip needs no margin for the models within their
+``clk_adapt`` pin. Release 1.3's figures with the margin are in its run
+record. The chip needs no margin for the models within their
 tables (transitions up to 320 ps, clock transitions up to 100 ps, loads up
 to 100 fF) with 5% derates. Beyond them the analysis extrapolates, which
 was not compared.

@@ -66,6 +66,7 @@ signoff-eco: check-base $(ECO_BASE) $(ECO_TOP)/6_final.gds $(ECO_TOP)/1_synth.v
 # the comparison with flat timing run in the ECO's tree, in which
 # build/flow/top is the ECO's top and build/handoff is this one, and they
 # also wait for the ECO's database and GDS.
+ifneq ($(RELEASE),1.3)
 ECO_HANDOFF := build/handoff
 ECO_HANDOFF_TOP := $(addprefix $(ECO_HANDOFF)/top/iqse.,lef v SS.lib FF.lib TT.lib func.sdc shift.sdc spef gds) \
 	$(ECO_HANDOFF)/model_vs_flat.rpt
@@ -79,3 +80,4 @@ handoff: handoff-manifest
 handoff-manifest: $(ECO_HANDOFF)/MANIFEST.txt
 	sed -i -e 's|($(T)/6_final.gds)|($(ECO_TOP)/6_final.gds)|' \
 		-e 's|flow/finish_top.tcl ($(T)/6_final.spef)|eco/freq_hold.tcl ($(ECO_TOP)/6_final.spef)|' $<
+endif

@@ -46,9 +46,16 @@ $(addprefix $(HP)/iqse_partition.,lef v) &: $(P)/6_final.odb $(KIT)/.done \
 	@mkdir -p $(HP)
 	$(call run,LEVEL=partition CORNER=SS $(OPENROAD) flow/handoff.tcl,$(HP)/SS.log)
 
-$(HP)/iqse_partition.%.lib: $(P)/final/iqse_partition.lef
+# The hand-off models carry a margin on every arc against the tables'
+# interpolation, which left the final views up to 1.1 ps optimistic on the
+# hold of two outputs at the top's loads in release 1.3.
+HANDOFF_MARGIN := --margin-ps 2
+
+$(HP)/iqse_partition.%.lib: $(P)/final/iqse_partition.lef scripts/timing_model.py
 	@mkdir -p $(HP)
-	cp $(P)/final/iqse_partition.$*.lib $@
+	python3 scripts/timing_model.py --skeleton $(P)/final/skeleton/iqse_partition.$*.lib \
+		--library iqse_partition_$$(echo $* | tr A-Z a-z) $(MODEL_DERATES) $(HANDOFF_MARGIN) \
+		--out $@ $(P)/final/characterise/*.$*.*.txt
 
 $(HP)/iqse_partition.%.sdc: $(P)/6_final.odb $(KIT)/.done $(STAMPS)/handoff_partition.sha
 	@mkdir -p $(HP)
@@ -78,7 +85,7 @@ $(addprefix $(HT)/iqse.,lef v SS.lib FF.lib TT.lib) &: $(T)/6_final.odb $(ROUTE_
 	done; done | sh scripts/sessions.sh scripts/characterise.tcl 6
 	@for corner in SS FF TT; do \
 		python3 scripts/timing_model.py --skeleton $(HT)/skeleton/iqse.$$corner.lib \
-			--library iqse_$$(echo $$corner | tr A-Z a-z) $(MODEL_DERATES) \
+			--library iqse_$$(echo $$corner | tr A-Z a-z) $(MODEL_DERATES) $(HANDOFF_MARGIN) \
 			--out $(HT)/iqse.$$corner.lib $(HT)/characterise/*.$$corner.*.txt || exit 1; \
 	done
 
@@ -118,7 +125,10 @@ derates of the block's sign-off. Each output has two clock-to-output arcs,
 one from the late paths and one from the early ones, each divided by the
 5% derate of its side, so that an analysis with 5% derates on cell delays
 times them as flat timing does. Every arc is a table over the clock pin's
-transition and the data pin's transition or the output's load. The models
+transition and the data pin's transition or the output's load. Every check
+and late arc carries 2 ps more and every early arc 2 ps less than flat
+timing gave at the table's points, against the error of interpolating
+between them. The models
 are estimates, because the SRAMs have a typical Liberty view only, which
 every corner uses (derated by 10% in the SDC). VDD and VSS are plain input
 pins of zero capacitance, not pg_pin. model_vs_flat.rpt compares every

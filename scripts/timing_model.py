@@ -18,8 +18,12 @@ Every input's load, the clocks' too, ranges from none (early) to the pin's
 total capacitance (late), because the level's own wiring shields part of
 it from the driver.
 
+With --margin-ps, every check and late arc grows and every early arc
+shrinks by that margin, which covers the tables' interpolation between
+their points.
+
 usage: timing_model.py --skeleton LIB --library NAME --late-derate 1.05
-       --early-derate 0.95 --out LIB RAW...
+       --early-derate 0.95 [--margin-ps PS] --out LIB RAW...
 """
 import argparse
 import re
@@ -173,7 +177,7 @@ def table(name, template, rows, indexes, second):
     return lines
 
 
-def grid(merged, indexes, kind, pin, clock, edge, scale=1.0):
+def grid(merged, indexes, kind, pin, clock, edge, scale=1.0, offset=0.0):
     second = 'data_slew' if kind in ('setup', 'hold') else 'load'
     rows = []
     for clock_slew in indexes['clock_slew']:
@@ -182,7 +186,7 @@ def grid(merged, indexes, kind, pin, clock, edge, scale=1.0):
             key = (kind, pin, clock, edge, clock_slew, step)
             if key not in merged:
                 return None
-            row.append(merged[key] * scale)
+            row.append(merged[key] * scale + offset)
         rows.append(row)
     return rows
 
@@ -193,6 +197,7 @@ def main():
     parser.add_argument('--library', required=True)
     parser.add_argument('--late-derate', type=float, required=True)
     parser.add_argument('--early-derate', type=float, required=True)
+    parser.add_argument('--margin-ps', type=float, default=0.0)
     parser.add_argument('--out', required=True)
     parser.add_argument('raw', nargs='+')
     options = parser.parse_args()
@@ -217,16 +222,16 @@ def main():
             for check, timing_type in (('setup', 'setup_rising'), ('hold', 'hold_rising')):
                 tables = []
                 for edge in ('rise', 'fall'):
-                    rows = grid(merged, indexes, check, pin, clock, edge)
+                    rows = grid(merged, indexes, check, pin, clock, edge, offset=options.margin_ps)
                     if rows:
                         tables += table(f'{edge}_constraint', 'port_check', rows, indexes, 'data_slew')
                 if tables:
                     lines += ['timing() {', f'  related_pin : "{clock}";', f'  timing_type : {timing_type};']
                     lines += ['  ' + line for line in tables] + ['}']
-            for kind, derate in (('late', options.late_derate), ('early', options.early_derate)):
+            for kind, derate, sign in (('late', options.late_derate, 1), ('early', options.early_derate, -1)):
                 tables = []
                 for edge in ('rise', 'fall'):
-                    rows = grid(merged, indexes, kind, pin, clock, edge, 1.0 / derate)
+                    rows = grid(merged, indexes, kind, pin, clock, edge, 1.0 / derate, sign * options.margin_ps)
                     slews = grid(merged, indexes, f'{kind}_slew', pin, clock, edge)
                     if rows and slews:
                         tables += table(f'cell_{edge}', 'port_delay', rows, indexes, 'load')
@@ -267,7 +272,9 @@ def main():
             '   pins, capacitances and clock tree arcs from write_timing_model. Checks hold the',
             '   derates. Each output has a late and an early delay arc, each over the derate',
             '   of its side, which the reading analysis applies again. An input\'s load',
-            '   ranges from none to its total capacitance. */',
+            '   ranges from none to its total capacitance.%s */' % (
+                f' Checks and late arcs carry {options.margin_ps:g} ps more, early arcs {options.margin_ps:g} ps less.'
+                if options.margin_ps else ''),
             f'library ({library_name}) {{',
         ]
         for item in library.items:
