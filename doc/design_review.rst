@@ -221,8 +221,10 @@ test or run that covers it.
        and the change is written to the registers that the ECO builds, with
        the read-back taken by a spare flop beside the answer delay line and
        the answer still in cycle n+8.
-     - The trial in the release 1.3 record. The timing of the touched paths
-       and ``equiv`` at release 1.4 (not yet run).
+     - The trial in the release 1.3 record. The ECO's record run on 1.3's
+       base: touched paths met at SS and FF (tightest +12.1 ps at SS, the
+       read-back's join +569.2 ps), ``equiv`` passed (run record
+       "Metal-only change: freq_hold"); no clean run of 1.4 yet.
    * - E2
      - high
      - A spare flop with its clock or its scan input tied stops the scan
@@ -234,8 +236,10 @@ test or run that covers it.
        The ECO picks a spare flop by its clock first, and ``clock_tree``
        stays frozen.
      - The floorplan check (spare flops on a live clock and on a chain) and
-       the scan shift check at release 1.3. ``frozen`` at release 1.4 (not
-       yet run).
+       the scan shift check at release 1.3 (clean run at ed3965c).
+       ``frozen`` with ``clock_tree`` in 1.4's record run and the scan shift
+       check on the ECO's top in the same scratch build (both passed); no
+       clean run of 1.4 yet.
    * - E3
      - high
      - At release 1.4 the make rules rebuild the "base" from the new RTL,
@@ -244,7 +248,10 @@ test or run that covers it.
        while own checks read fixed paths of the base.
      - Release 1.3 commits its final top DEF and ``frozen.start`` names it.
        Own checks and ``files.*`` read the ECO's outputs.
-     - ``frozen`` at release 1.4 against the committed DEF (not yet run).
+     - ``frozen`` at release 1.4 against the committed DEF, unpacked from
+       ``eco/base`` by make with its checksum, and a check that the rebuilt
+       partition and top DEF equal release 1.3's: both passed in 1.4's
+       scratch build; no clean run of 1.4 yet.
    * - E4
      - medium
      - The flattened, ABC-mapped top may have no single net for the
@@ -252,8 +259,8 @@ test or run that covers it.
        could need tens of cells, found only after the base is fixed.
      - A trial ECO on the candidate release 1.3 database sets the mix and
        the density near the register block and the loops.
-     - The trial figures in the release 1.3 record, and the change list of
-       release 1.4 (not yet made).
+     - The trial figures in the release 1.3 record, and release 1.4's change
+       list of 17 spare cells (run record "Metal-only change: freq_hold").
    * - E5
      - medium
      - Spares in the synthesized netlist raise the floorplan's area sum,
