@@ -246,4 +246,95 @@ folder was copied in and the top's ``--record`` run made again.
 Clean run
 ---------
 
-The clean run at the release commit is recorded here once it has run.
+The clean run is a ``make signoff`` from a fresh clone of ed3965c with an
+empty ``build/`` under /var/cache, followed by ``make handoff`` in the same
+clone. It started at 20:17:03 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (UTC)
+   * - partition, synthesis to GDS
+     - 20:17:03 to 20:44:33
+   * - partition views (write_timing_model, then 12 characterisation sessions side by side)
+     - to 20:52:49
+   * - partition sign-off, SIGNOFF PASS on 27 checks
+     - to 20:59:18
+   * - top, synthesis to the tree
+     - to 21:02:34
+   * - top, global route, detailed route, ECO and GDS
+     - to 21:40:21
+   * - top sign-off, SIGNOFF PASS on 29 checks, ``record`` included
+     - to 21:57:23
+   * - own checks: flat timing, scan shift, four-state, Vt (23 files), floorplan
+     - to 22:01:31, every one passed
+   * - ``make handoff``
+     - 22:01:31 to 22:29:28: every view built; the model comparison failed, so check-handoff did not run
+
+Both levels' final DEF and netlists are byte for byte those of the record
+run, so its figures stand: partition setup +30.1 ps at SS and hold +5.1 ps
+at FF, 25.19 mW, drop 0.33% on VDD and 0.38% on VSS; top setup +22.6 ps at
+SS and hold +5.7 ps at FF, 113.41 mW, drop 1.58% on VDD and 2.15% on VSS;
+flat timing setup +22.6 ps at SS, hold +23.9 ps at SS and +5.1 ps at FF,
+the levels -8.7 to +16.7 ps apart at FF. Not applicable: lock (no locked
+copy beside a clone), frozen, antenna, rebuilt, and, at the partition,
+levels and goals. The structure check needed no entry for the spare
+cells' tied inputs and open outputs.
+
+``make handoff`` failed on the partition's timing model:
+
+::
+
+    # 26688 checks of port bits compared, 8 failing
+    # miss: partition func SS clk_adapt top adapt_grad_data[23] hold: model 324.7 ps, flat 323.7 ps, optimistic by 1.0 ps
+    # miss: partition func TT clk_adapt top adapt_grad_data[23] hold: model 232.7 ps, flat 231.6 ps, optimistic by 1.1 ps
+    model_vs_flat: FAIL
+
+The eight misses are the hold of ``adapt_grad_data[23]`` at SS, FF and TT
+and of ``adapt_grad_data[31]`` at TT, in both modes, against ``clk_adapt``
+under the top's own load on those pins (26.5 and 29.5 fF at FF). The model
+is exact at its grid's points, and these loads fall between them, where
+interpolating the early clock-to-output arc comes out up to 1.05 ps slower
+than flat timing. The same comparison on release 1.2 stayed within 0.9 ps.
+The partition's placement changed with the spare cells, which is the
+likely reason that these two outputs moved; it was not traced further.
+
+The fix gives the hand-off models a margin of 2 ps on every arc
+(``scripts/timing_model.py --margin-ps``, used by flow/handoff.mk): checks
+and late arcs grow and early arcs shrink. The final views that the flow
+and sign-off read keep no margin, so no flow stage changes. With no margin
+the script writes the partition's final views byte for byte as before
+(checked on the clean run's FF view).
+
+``make handoff`` with the margin ran in the clean run's build, with
+flow/handoff.mk and scripts/timing_model.py of 37c7681 copied into its
+clone and the flow's targets marked current with ``make -t``, since with
+no margin their outputs are the same (22:31 to 23:00 UTC):
+
+::
+
+    # 26688 checks of port bits compared, 0 failing
+    model_vs_flat: PASS
+    check-handoff: 18 passed, 0 failed
+
+No bit is optimistic (every model at least 0.8 ps pessimistic), and the
+largest pessimism at SS is 40.3 ps, on the partition's ``adapt_tap_data``
+inputs behind the SDC's BUFx2 (release 1.2: at most 0.9 ps optimistic and
+38.6 ps pessimistic). The hand-off check loaded all 18 views and counted 13
+whole clusters of 390 cells in the top's netlist and 20 of 820 in the
+partition's. This is not a clean run: release 1.3 still needs a ``make
+signoff RELEASE=1.3`` and ``make handoff RELEASE=1.3`` from an empty
+``build/`` at a commit with the margin. The flow files are those of
+ed3965c, so its netlists and figures should not move.
+
+Layout
+------
+
+The routed top and partition of the clean run, from ``make
+build/flow/top/6_final.png build/flow/partition/6_final.png`` in its build
+(flow/image.tcl and flow/image.py), with the spare clusters in magenta:
+
+.. image:: release_1.3_top.png
+
+.. image:: release_1.3_partition.png

@@ -11,7 +11,7 @@ The block runs at 875 MHz on ASAP7 with LVT and RVT cells only, as four
 hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 (`iqse`) with 10 SRAMs.
 
-![iqse routed](runs/iqse_routed.png)
+![iqse routed, release 1.3, spare cells in magenta](runs/release_1.3_top.png)
 
 **Release 1.2** is commit 52cf966, and it is signed off. A `make signoff`
 from a fresh clone of 52cf966 with an empty `build/` gave SIGNOFF PASS at
@@ -30,10 +30,29 @@ route now allows a short clock branch 100 um more detour
 that a later fix can be made in metal alone: 20 clusters of 41 cells in
 each partition and 13 clusters of 30 cells in the top, tied, fixed and on
 the scan chains, 1.9% and 2.2% of the routed cell area (specification,
-Spare cells; integration notes, Spare cells and metal-only changes). Its
-record run gave SIGNOFF PASS at both levels and passed every own check
-(runs/release_1.3.rst), and the clean run at the release commit is
-recorded there once it has run.
+Spare cells; integration notes, Spare cells and metal-only changes). A
+`make signoff` from a fresh clone of ed3965c with an empty `build/` gave
+SIGNOFF PASS at both levels and passed every own check in 1 h 44 min, but
+its `make handoff` failed the model comparison: 8 of 26,688 checks of the
+partition's model were optimistic by 1.0 to 1.1 ps, against at most
+1.0 ps. The hand-off models now carry a 2 ps margin (integration notes,
+Timing models), which changes no flow stage, so release 1.3 is not
+released until a clean `make signoff RELEASE=1.3` and `make handoff
+RELEASE=1.3` at a commit with the margin has passed (runs/release_1.3.rst).
+
+**Release 1.4**, in progress, adds `CONTROL[3]` freq_hold (interface,
+Frequency hold) to release 1.3 as a metal-only change: a patch in `eco/` to
+a copy of 1.3's RTL, and a stage that joins 17 spare cells on 1.3's routed
+top and reroutes only the nets it touched (runs/eco_freq_hold.rst). `make
+signoff` now builds release 1.3's base, applies the change and signs off the
+result against 1.3's committed final top DEF (`eco/base`). In a scratch
+build on 1.3's base its top gave SIGNOFF PASS on 29 checks with `--record`
+(setup +12.1 ps at SS, hold +5.8 ps at FF, no cell added, removed, moved or
+resized); no clean run of 1.4 has been made. The locked top bench keeps
+release 1.3's register map, in which `CONTROL[31:3]` reads 0, so the new
+function has its own bench and cases (`tb/iqse_freq_hold_tb.sv`,
+`tests/cases/gen_freq_hold.py`), and the model follows 1.4.
+
 Release 1.2 stays buildable from its own commit, 52cf966, as below.
 Release 1.1 stays buildable from its own commit, 959685e, and release 1.0
 from 530266f, each with `git checkout` and `make signoff`
@@ -48,31 +67,33 @@ derives it from the synthesis and stops if it comes out different. The locked
 ## Targets
 
 Figures are from the runs named, after routing and extraction. Those that
-rest on the SRAMs' typical-only views are estimates. The release 1.2
-figures are from the clean run at its commit (runs/release_1.2.rst), and
-1.1's from its own clean run (runs/release_1.1.rst).
+rest on the SRAMs' typical-only views are estimates. The release 1.3
+figures are from the clean run at its commit (runs/release_1.3.rst), which
+gave the same netlists and figures as its record run, and 1.2's from its
+own clean run (runs/release_1.2.rst).
 
-| target | required | release 1.2 | release 1.1 | run |
+| target | required | release 1.3 | release 1.2 | run |
 |---|---|---|---|---|
-| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +32.1 ps (SS), hold +9.4 ps (FF); top: setup +12.0 ps (SS), hold +9.4 ps (FF) | partition +32.1 and +9.4 ps; top +19.7 and +9.4 ps | sign-off of both levels |
-| flat timing, both levels | met in both modes at SS and FF | setup +12.0 ps (SS); hold +34.5 ps (SS), +9.3 ps (FF) | +19.7 ps; +12.7 and +6.1 ps | `make check-flat` |
-| skew between the levels | partition registers within 20 ps of the top's at FF | -9.3 to +17.9 ps on both clocks; each partition's clock pins 5.2 to 5.4 ps apart | -10.8 to +11.0 ps; 5.5 ps | `make check-flat` |
-| timing models | never optimistic against flat timing (at most +1.0 ps on any bit), at most 50 ps pessimistic at SS | 26,688 checks of port bits, both levels and modes, SS, FF and TT: at most +0.9 ps optimistic, at most 38.6 ps pessimistic at SS | 21,338 of 26,016 checks optimistic, by up to 104.4 ps of setup and 280.7 ps of hold (top, SS) | `make handoff`, runs/model_vs_flat.rst |
-| placed cells | about 117,000 | **missed**: 4 x 41,406 + 15,168 = 180,792 after routing (taps and fill not counted) | 180,377 | run records; runs/unit_sizes.rst |
+| clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +30.1 ps (SS), hold +5.1 ps (FF); top: setup +22.6 ps (SS), hold +5.7 ps (FF) | partition +32.1 and +9.4 ps; top +12.0 and +9.4 ps | sign-off of both levels |
+| flat timing, both levels | met in both modes at SS and FF | setup +22.6 ps (SS); hold +23.9 ps (SS), +5.1 ps (FF) | +12.0 ps; +34.5 and +9.3 ps | `make check-flat` |
+| skew between the levels | partition registers within 20 ps of the top's at FF | -8.7 to +16.7 ps on both clocks; each partition's clock pins 5.1 to 5.3 ps apart | -9.3 to +17.9 ps; 5.2 to 5.4 ps | `make check-flat` |
+| timing models | never optimistic against flat timing (at most +1.0 ps on any bit), at most 50 ps pessimistic at SS | **missed** in the clean run at ed3965c: 8 of 26,688 checks optimistic by 1.0 to 1.1 ps (hold of two partition outputs at the top's loads). With the hand-off models' 2 ps margin, in the same build: none optimistic (all at least 0.8 ps pessimistic), at most 40.3 ps pessimistic at SS | at most +0.9 ps optimistic, at most 38.6 ps pessimistic at SS | `make handoff`, runs/release_1.3.rst |
+| spare cells | 1.5% to 3% of each level's cell area, every logic cell within 25 um of a cluster | partition 20 clusters, 1.96% placed and 1.89% routed, farthest cell 16.0 um; top 13 clusters, 2.47% and 2.22%, farthest 18.7 um | none | floorplan check, sign-off |
+| placed cells | about 117,000 | **missed**: 4 x 42,447 + 15,445 = 185,233 after routing, of which 3,670 spare cells and 181,563 function cells (taps and fill not counted) | 180,792 | run records; runs/unit_sizes.rst |
 | outline | strip about 5:1 | 531.360 x 107.460 um (4.94:1), 57,100 um2 (goal: at most 67,530) | the same | `signoff`, goals |
-| partition utilization | 53% at start | 52.9% at start, 57.0% routed | the same | floorplan, partition sign-off |
+| partition utilization | 53% at start | 52.9% at start without the spare cells | 52.9% at start, 57.0% routed | floorplan, partition sign-off |
 | channels between partitions | at most 10 um | 5.2 um | 5.2 um | floorplan |
-| power (estimate) | none stated | 112.8 mW the block, 25.1 mW a partition, typical corner, workload | 112.8 and 25.1 mW | `signoff`, power |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.22% VDD and 0.28% VSS; top 1.57% VDD and 2.14% VSS, fed at 16 um bumps on a 40 um grid per rail | the same | sign-off at both levels |
+| power (estimate) | none stated | 113.4 mW the block, 25.2 mW a partition, typical corner, workload | 112.8 and 25.1 mW | `signoff`, power |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.33% VDD and 0.38% VSS; top 1.58% VDD and 2.15% VSS | partition 0.22% and 0.28%; top 1.57% and 2.14% | sign-off at both levels |
 | SRAMs | 10 | 8 x fakeregfile_128x64, 2 x fakeram_256x64 | the same | placement |
 | SLVT instances | 0 | 0 in every netlist and database (23 files) | 0 (23 files) | `make check-vt` |
 | symbols per cycle | 16 | 16 | 16 | `signoff`, bench, workload |
 | phase loop latency | at most 16 cycles | 16 | 16 | `signoff`, bench, loop_latency |
 | skew readout | within 0.03 symbol, for skews up to 0.2 | +0.137 and -0.093 for +0.150 and -0.100; +0.002 and 0.000 for 0; -0.186 and +0.183 for -0.200 and +0.200 | the same | `signoff`, bench, skew and skew_range |
-| scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation | the same | `make check-scan` |
+| scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation, spare flops included | the same | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 96.7% and 100%; the four survivors in runs/mutant_survivors.rst | the same | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.5%; partition 100% and 98.4% | the same | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels (27 and 29 checks) and every own check, from an empty `build/` at 52cf966 in 1 h 42 min | the same at 959685e in 1 h 15 min | runs/release_1.2.rst, runs/release_1.1.rst |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS at both levels (27 and 29 checks) and every own check, from an empty `build/` at ed3965c in 1 h 44 min | the same at 52cf966 in 1 h 42 min | runs/release_1.3.rst, runs/release_1.2.rst |
 
 The placed cell count is about one and a half times the estimate. The unit
 sizes record (runs/unit_sizes.rst) breaks both levels down by unit beside
@@ -162,8 +183,12 @@ and the Vt check.
     make signoff
 
 rebuilds every level from the checkout to GDS (the partition, its views,
-then the top), runs `signoff run` on both levels and the
-project's own checks, and fails if any of them fails:
+then the top), applies release 1.4's change to the top, runs `signoff run`
+on the partition and on the changed top (signoff/iqse_eco.toml, with a
+second run of its new bench) and the project's own checks on the changed
+top, and fails if any of them fails. `make signoff RELEASE=1.3` signs off
+release 1.3's top instead (signoff/iqse.toml), and `make handoff
+RELEASE=1.3` hands it off. The own checks are:
 
 | check | target | what it does |
 |---|---|---|
