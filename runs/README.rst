@@ -300,8 +300,28 @@ views are estimates.
      - +5.1 and +5.7 (sign-off), +5.1 (flat)
      - 0
      - 0 router
+   * - release-1.3
+     - both
+     - clean run at ed3965c (netlists of release-1.3-record): SIGNOFF PASS at both levels and every own check; make handoff failed 8 model checks by up to 1.1 ps, and passed with the hand-off margin in the same build
+     - 4 x 42,447 and 15,445
+     - 5,638 and 2,001 (sign-off)
+     - +30.1 and +22.6 (sign-off and flat)
+     - 0
+     - +5.1 and +5.7 (sign-off), +5.1 (flat)
+     - 0
+     - 0 router
+   * - release-1.4-record
+     - iqse
+     - freq_hold by 17 spare cells on release 1.3's top (scratch build with the clean run's base); SIGNOFF PASS on 29 checks with --record, frozen 0 cells added, removed, moved or resized; own checks pass
+     - 15,445 (no cell added)
+     - 2,001 (sign-off)
+     - +12.1 (sign-off and flat)
+     - 0
+     - +5.8 (sign-off), +5.1 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,
 clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst,
-release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst and release_1.3.rst. Cell counts of the top are after detailed routing, without taps and fill.
+release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst, release_1.3.rst and eco_freq_hold.rst. Cell counts of the top are after detailed routing, without taps and fill.
