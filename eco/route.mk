@@ -25,8 +25,12 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(TOP_LEFS) $(TOP_GDS_INPUTS) $(c
 	@tail -n3 $(ECO_TOP)/6_final_gds.log
 
 # release 1.3's top
-# signoff's frozen check does not read a gzipped DEF, so the committed top
-# is unpacked for it, and must give the checksum recorded beside it.
+# eco/base/iqse_1.3.def.gz is a generated file: build/flow/top/6_final.def
+# as flow/finish_top.tcl wrote it in release 1.3's clean run at ed3965c,
+# packed with gzip -9 -n. The checksums beside it are of that DEF and of the
+# partition's 6_final.def of the same run. signoff's frozen check does not
+# read a gzipped DEF, so the committed top is unpacked for it, and must give
+# the checksum recorded beside it.
 ECO_BASE := $(ECO)/base/iqse_1.3.def
 $(ECO_BASE): eco/base/iqse_1.3.def.gz eco/base/iqse_1.3.def.sha256
 	@mkdir -p $(@D)
