@@ -224,7 +224,9 @@ test or run that covers it.
      - The trial in the release 1.3 record. The ECO's record run on 1.3's
        base: touched paths met at SS and FF (tightest +12.1 ps at SS, the
        read-back's join +569.2 ps), ``equiv`` passed (run record
-       "Metal-only change: freq_hold"); no clean run of 1.4 yet.
+       "Metal-only change: freq_hold"), and release 1.4's release run at
+       d3a28d0 gave the same final DEF and passed sign-off timing and
+       ``equiv``.
    * - E2
      - high
      - A spare flop with its clock or its scan input tied stops the scan
@@ -236,10 +238,9 @@ test or run that covers it.
        The ECO picks a spare flop by its clock first, and ``clock_tree``
        stays frozen.
      - The floorplan check (spare flops on a live clock and on a chain) and
-       the scan shift check at release 1.3 (clean run at ed3965c).
-       ``frozen`` with ``clock_tree`` in 1.4's record run and the scan shift
-       check on the ECO's top in the same scratch build (both passed); no
-       clean run of 1.4 yet.
+       the scan shift check at release 1.3 (release run at d3a28d0).
+       ``frozen`` with ``clock_tree`` and the scan shift check on the
+       ECO's top in release 1.4's release run at d3a28d0 (both passed).
    * - E3
      - high
      - At release 1.4 the make rules rebuild the "base" from the new RTL,
@@ -250,8 +251,8 @@ test or run that covers it.
        Own checks and ``files.*`` read the ECO's outputs.
      - ``frozen`` at release 1.4 against the committed DEF, unpacked from
        ``eco/base`` by make with its checksum, and a check that the rebuilt
-       partition and top DEF equal release 1.3's: both passed in 1.4's
-       scratch build; no clean run of 1.4 yet.
+       partition and top DEF equal release 1.3's: both passed in release
+       1.4's release run at d3a28d0.
    * - E4
      - medium
      - The flattened, ABC-mapped top may have no single net for the
@@ -269,4 +270,5 @@ test or run that covers it.
      - Clusters go in after the area sum and before global placement and
        the scan stitch, fixed and marked dont_touch.
      - The floorplan stage's fixed-outline check and the floorplan
-       check's spare items at release 1.3 (die 57,100 um2).
+       check's spare items in release 1.3's release run at d3a28d0 (die
+       57,100 um2).

@@ -46,7 +46,7 @@ Clock pin
 The chip's tree ends at the one ``clk`` pin. Inside the block the top's tree
 and each partition's own tree add the insertion delay, measured from the
 pin to the registers by the flat timing check on the final netlists and
-parasitics of both levels (release 1.2 run, ``make check-flat``):
+parasitics of both levels (release 1.4 run, ``make check-flat``):
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +55,23 @@ parasitics of both levels (release 1.2 run, ``make check-flat``):
      - ``clk`` registers
      - ``clk_adapt`` registers
    * - SS
-     - 483.6 to 533.6 ps
-     - 452.8 to 540.1 ps
+     - 459.8 to 524.5 ps
+     - 480.6 to 545.3 ps
    * - FF
-     - 287.4 to 314.8 ps
-     - 263.5 to 327.8 ps
+     - 269.7 to 316.7 ps
+     - 278.5 to 328.7 ps
 
-The top's timing models carry the clock tree path of the top's registers
-alone (``min_clock_tree_path`` and ``max_clock_tree_path`` from 328.3 to
-608.9 ps at SS and from 201.2 to 229.5 ps at FF over both edges, release 1.2
-run). No analysis in propagated mode uses them: the partitions' trees and
-the top's own are inside the setup, hold and clock-to-output arcs.
+The top's timing models carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` as OpenSTA's write_timing_model wrote them, and
+these do not bound the insertion above. In release 1.4's models the
+minimum exceeds the maximum on the rising edge at SS (446.2 against
+364.1 ps) and on both edges at FF (263.3 and 272.6 against 215.9 and
+224.0 ps). The partitions' trees and the top's own are inside the setup,
+hold and clock-to-output arcs, and the model comparison in ``make
+handoff`` times those with the attributes in place and passed. A chip-level clock
+latency or skew report that adds a block's clock tree paths must take the
+table above instead. Why write_timing_model gives these values was not
+traced.
 
 Reset
 -----
@@ -86,9 +92,9 @@ Scan
 ``clk_adapt`` equals ``clk``; ``scan_en`` must be held low in functional
 operation. There are 36 chains: ``scan_in[8p+7:8p]`` and
 ``scan_out[8p+7:8p]`` are the 8 chains of ``u_part<p>`` (5 on ``clk`` of
-about 475 flops and 3 on ``clk_adapt`` of about 367), and bits 32 to 35 are
-the top's 4 chains (2 of 498 flops on ``clk``, 2 of about 317 on
-``clk_adapt``). Every flop is a scan flop with only QN, so a chain with an
+490 or 491 flops and 3 on ``clk_adapt`` of 374, spare flops included), and bits 32 to 35 are
+the top's 4 chains (2 of 505 flops on ``clk``, 2 of 322 and 323 on
+``clk_adapt``, spare flops included). Every flop is a scan flop with only QN, so a chain with an
 odd number of flops passes its pattern inverted. The flow writes each
 chain's clock, length and ends to ``scan_chains.rpt`` beside each level's
 database, and
@@ -115,8 +121,8 @@ which gives two rows of feed points per rail across the strip. The top's
 drop is judged with exactly those points as sources: on every M9 strap, 20 um
 above and below the strip's middle line, with the VDD straps 40 um apart and
 each VSS strap 20 um from its VDD neighbours. With those points the top's
-sign-off reads 1.57% on VDD and 2.14% on VSS, and each partition 0.22% and
-0.28% (release 1.2 run, on release 1.1's die of 531.360 x 107.460 um, whose 13 VDD
+sign-off reads 1.58% on VDD and 2.15% on VSS, and each partition 0.33% and
+0.38% (release 1.4 run, on release 1.1's die of 531.360 x 107.460 um, whose 13 VDD
 and 14 VSS strap columns take 624 and 640 points). Because M9 is thin, the drop grows with the distance from a
 strap point to the nearest feed point: a sparser bump plan, or bumps that
 land off the straps, needs the drop analysis to be repeated with the chip's
@@ -125,9 +131,9 @@ configuration, written by ``scripts/feed_points.tcl``), and may leave less
 than the 0.5% that the specification's 3% budget keeps in hand.
 
 At the workload run's activity and the typical corner the top's sign-off
-reports 112.83 mW for the whole block and the partition's 25.06 mW for each
-copy (release 1.2 run; 112.75 mW in release 1.1, and 128.45 mW and 28.8 mW
-in release 1.0). The SRAMs count as
+reports 113.41 mW for the whole block and the partition's 25.19 mW for each
+copy (release 1.4 run, the same as 1.3; 112.83 mW in release 1.2, 112.75 mW
+in release 1.1, and 128.45 mW and 28.8 mW in release 1.0). The SRAMs count as
 1.2 mW per 128x64 and 1.5 mW per 256x64, the specification's estimates.
 
 SRAM views
@@ -227,10 +233,12 @@ with 5 fF loads; 150 ps transitions, 60 ps at the clocks and 20 fF loads;
 and, for the partition, the slowest transition and largest load that the
 top gives each pin (``build/handoff/model_vs_flat.rpt``; run record "Timing
 models against flat timing"). It fails where a model promises more than
-1.0 ps more slack than flat timing. In release 1.2 no bit does, and the
-largest pessimism is 38.6 ps at SS, behind the BUFx2 on the partition's
-``clk_adapt`` pin. Release 1.3's figures with the margin are in its run
-record. The chip needs no margin for the models within their
+1.0 ps more slack than flat timing. In releases 1.3 and 1.4, whose models
+carry a 2 ps margin on every arc, no bit is optimistic (every one at least
+0.8 ps pessimistic), and the largest pessimism is 40.3 ps at SS, on the
+partition's ``adapt_tap_data`` inputs behind the SDC's BUFx2. Release 1.2,
+without the margin, stayed within 0.9 ps optimistic and 38.6 ps
+pessimistic. The chip needs no margin for the models within their
 tables (transitions up to 320 ps, clock transitions up to 100 ps, loads up
 to 100 fF) with 5% derates. Beyond them the analysis extrapolates, which
 was not compared.
@@ -285,10 +293,13 @@ block, and its partitions are unchanged.
 Open items
 ----------
 
-* The placed cell count is 180,792 against the statement's estimate of
-  about 117,000 (``signoff/pending``; specification, Planned size). What
-  separates the two is the arithmetic that the specification fixes, unit by
-  unit, and releases 1.1 and 1.2 keep the function of 1.0.
+* The placed cell count is 185,233, of which 3,670 are spare cells,
+  against the statement's estimate of about 117,000 (``signoff/pending``;
+  specification, Planned size). What separates the two is the arithmetic
+  that the specification fixes, unit by unit, and releases 1.1 to 1.4 keep
+  the function of 1.0 but for freq_hold.
+* The top's models' clock tree paths do not bound the insertion (Clock
+  pin).
 * The SRAMs are the kit's stand-ins with typical views only, so the timing
   through them and the timing models are estimates.
 * The timing models were compared with flat timing at the conditions above

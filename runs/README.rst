@@ -320,8 +320,28 @@ views are estimates.
      - +5.8 (sign-off), +5.1 (flat)
      - 0
      - 0 router
+   * - release-1.3-d3a28d0
+     - both
+     - release run of 1.3 at d3a28d0 with RELEASE=1.3 (netlists of release-1.3-record): SIGNOFF PASS at both levels and every own check; make handoff 18 passed, no model bit optimistic
+     - 4 x 42,447 and 15,445
+     - 5,638 and 2,001 (sign-off)
+     - +30.1 and +22.6 (sign-off and flat)
+     - 0
+     - +5.1 and +5.7 (sign-off), +5.1 (flat)
+     - 0
+     - 0 router
+   * - release-1.4
+     - both
+     - release run of 1.4 at d3a28d0 (base and ECO of release-1.4-record): SIGNOFF PASS at both levels, top on 30 checks with frozen; every own check passes; make handoff 18 passed, no model bit optimistic
+     - 4 x 42,447 and 15,445
+     - 5,638 and 2,001 (sign-off)
+     - +30.1 and +12.1 (sign-off and flat)
+     - 0
+     - +5.1 and +5.8 (sign-off), +5.1 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,
 clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst,
-release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst, release_1.3.rst and eco_freq_hold.rst. Cell counts of the top are after detailed routing, without taps and fill.
+release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst, release_1.3.rst, eco_freq_hold.rst and release_1.4.rst. Cell counts of the top are after detailed routing, without taps and fill.

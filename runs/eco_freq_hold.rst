@@ -6,8 +6,8 @@ on release 1.3's final top in a scratch build whose partition and top are
 byte for byte those of release 1.3's clean run (same final DEF checksums,
 ``eco/base``). The top's sign-off of the result, ``signoff run
 signoff/iqse_eco.toml --record``, gave SIGNOFF PASS on 29 checks and wrote
-the ``iqse_eco`` rows of runs/signoff.csv. No clean ``make signoff`` of
-release 1.4 has been run yet.
+the ``iqse_eco`` rows of runs/signoff.csv. Release 1.4's release run
+(runs/release_1.4.rst) made the same final DEF and netlist byte for byte.
 
 Change list
 -----------
@@ -137,5 +137,5 @@ in a second run of the same configuration with ``eco/design_freq_hold.json``
 (``--only bench,gatesim``: 5 and 4 items passed), since an extra bench
 counts for coverage and mutants only.
 
-Not run here: a clean ``make signoff`` and ``make handoff`` of release
-1.4.
+The clean ``make signoff`` and ``make handoff`` of release 1.4 are in
+its release record.

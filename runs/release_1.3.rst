@@ -2,7 +2,10 @@ Release 1.3
 ===========
 
 Release 1.3 is release 1.2's design with spare cells in the base layers of
-both levels, so that a later fix can be made in metal alone.
+both levels, so that a later fix can be made in metal alone. It is commit
+d3a28d0, built and signed off with ``make signoff RELEASE=1.3`` and handed
+off with ``make handoff RELEASE=1.3`` (Release run, below). At that commit
+a plain ``make signoff`` builds release 1.4, whose base is this release.
 
 What changed
 ------------
@@ -243,8 +246,8 @@ top's power left out the partitions (12.65 mW). The partition's sign-off
 folder was copied in and the top's ``--record`` run made again.
 
 
-Clean run
----------
+Clean run at ed3965c
+--------------------
 
 The clean run is a ``make signoff`` from a fresh clone of ed3965c with an
 empty ``build/`` under /var/cache, followed by ``make handoff`` in the same
@@ -323,10 +326,53 @@ largest pessimism at SS is 40.3 ps, on the partition's ``adapt_tap_data``
 inputs behind the SDC's BUFx2 (release 1.2: at most 0.9 ps optimistic and
 38.6 ps pessimistic). The hand-off check loaded all 18 views and counted 13
 whole clusters of 390 cells in the top's netlist and 20 of 820 in the
-partition's. This is not a clean run: release 1.3 still needs a ``make
-signoff RELEASE=1.3`` and ``make handoff RELEASE=1.3`` from an empty
-``build/`` at a commit with the margin. The flow files are those of
-ed3965c, so its netlists and figures should not move.
+partition's. This is not a clean run. The release run below is.
+
+Release run
+-----------
+
+The release run is a ``make signoff RELEASE=1.3`` from a fresh clone of
+d3a28d0 with an empty ``build/`` under /var/cache, followed by ``make
+handoff RELEASE=1.3`` in the same clone. Release 1.4's clean run ran beside
+it at 8 threads, from its own clone of the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (UTC)
+   * - partition, synthesis to GDS
+     - 23:13:18 to 23:37:55
+   * - partition views
+     - to 23:46:41
+   * - partition sign-off, SIGNOFF PASS on 27 checks
+     - to 23:53:13
+   * - top, synthesis to GDS
+     - to 00:27:07
+   * - top sign-off, SIGNOFF PASS on 29 checks, ``record`` included
+     - to 00:45:20
+   * - own checks: flat timing, scan shift, four-state, Vt (23 files), floorplan
+     - to 00:50:16, every one passed
+   * - ``make handoff RELEASE=1.3``
+     - 00:50:16 to 01:23:59, status 0
+
+::
+
+    SIGNOFF PASS iqse_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS iqse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: every level and check passed
+    # 26688 checks of port bits compared, 0 failing
+    model_vs_flat: PASS
+    check-handoff: 18 passed, 0 failed
+
+Both levels' synthesized and final netlists and final DEF are byte for
+byte those of the clean run at ed3965c, and so are the six hand-off timing
+models and the model comparison's table of the run with the margin above.
+So the figures of the record run stand for the release, and the model
+comparison's are those given above: no bit optimistic, at most 40.3 ps
+pessimistic at SS. The hand-off check counted 13 whole clusters of 390
+cells in the top's netlist and 20 of 820 in the partition's. The whole
+run took 1 h 37 min to sign-off and 34 min more for the hand-off.
 
 Layout
 ------
