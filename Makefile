@@ -185,10 +185,10 @@ ci-model:
 ci-function:
 	signoff run signoff/iqse.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_function
 	signoff run signoff/iqse_partition.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_partition_function
-	$(MAKE) --no-print-directory eco-rtl
-	signoff run signoff/iqse_eco.toml --only design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/iqse_eco_function
-	signoff run signoff/iqse_eco.toml -D design=eco/design_freq_hold.json --only design,bench -j 8 \
-		--out $(SIGNOFF_OUT)/iqse_eco_freq_hold_function
+	signoff run signoff/iqse.toml -D design=designs/iqse_freq_hold.json --only design,bench -j 8 \
+		--out $(SIGNOFF_OUT)/iqse_freq_hold_function
+	signoff run signoff/iqse.toml -D design=designs/iqse_log_status.json --only design,bench -j 8 \
+		--out $(SIGNOFF_OUT)/iqse_log_status_function
 
 ci-views: $(P)/5_scan_stitch.odb flow/views.tcl
 	@mkdir -p $(P)/views
@@ -213,26 +213,14 @@ ci-floorplan: check-floorplan-partition
 # top clock tree, routing and hand-off
 -include flow/route_top.mk
 
-# release 1.4 change on release 1.3's top
--include eco/eco.mk
--include eco/route.mk
-
 # hand-off views of both levels
 -include flow/handoff.mk
 
 # sign-off
 # Every level from the checkout to GDS, then signoff on each level and the
-# own checks. Every step runs, and the target fails if any did. Release 1.4
-# signs off the ECO's top. RELEASE=1.3 signs off and hands off release 1.3's
-# top, the base of the ECO, as that release did.
-RELEASE ?= 1.4
-ifeq ($(RELEASE),1.3)
+# own checks. Every step runs, and the target fails if any did.
 SIGNOFF_STEPS := signoff-partition signoff-top check-flat check-scan check-four-state check-vt check-floorplan
-else
-SIGNOFF_STEPS := signoff-partition signoff-eco check-flat-eco check-scan-eco check-four-state-eco check-vt-eco \
-	check-floorplan-eco
-endif
-.PHONY: signoff signoff-partition signoff-top signoff-base
+.PHONY: signoff signoff-partition signoff-top
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -243,7 +231,14 @@ signoff:
 signoff-partition: $(P)/6_final.gds $(P)/final/iqse_partition.lef
 	signoff run signoff/iqse_partition.toml -j 8
 
+# [[extra_bench]] counts for coverage and mutants only, so the top's own
+# benches run in bench and gatesim by runs whose design file names each as
+# the bench. Every run goes on, and the target fails if any does.
 signoff-top: $(T)/6_final.gds
-	signoff run signoff/iqse.toml -j 8
-
-signoff-base: signoff-top
+	@status=0; \
+	signoff run signoff/iqse.toml -j 8 || status=1; \
+	for bench in freq_hold log_status; do \
+		signoff run signoff/iqse.toml -D design=designs/iqse_$$bench.json --only bench,gatesim -j 8 \
+			--out build/signoff/iqse_$$bench || status=1; \
+	done; \
+	exit $$status

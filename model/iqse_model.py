@@ -582,38 +582,29 @@ class Iqse:
         return {"opcode": opcode, "status": status, "address": address, "data": data}
 
     def _note_unsettled(self, answer, address, value, sampled):
-        """Hold back reads that may see an update or a log entry half done.
+        """Hold back reads that may see an update half done.
 
         The integrators and UPDATES may change anywhere between the first
-        gradient word and the completion edge, and LOG_STATUS until the
-        entry's last word is written. Such a read is compared only if the value
-        that it sampled equals the value once the change has settled.
+        gradient word and the completion edge. Such a read is compared only if
+        the value that it sampled equals the value once the update has settled.
+        LOG_STATUS is never held back: an entry falls due at T + 44 and its
+        pointer moves at the edge of its last word's write, both exact.
         """
         offset = (sampled - self.c0) % WINDOW
         updating = sampled - self.c0 >= 2 * WINDOW
         if address == ADDR_UPDATES or ADDR_TAP_X <= address < ADDR_TAP_X + 16:
             if updating and GRADIENT_FIRST <= offset < UPDATE_COMPLETE:
-                self.unsettled_reads.append((answer, address, value, "update"))
-        elif address == ADDR_LOG_STATUS:
-            logging = updating and GRADIENT_FIRST <= offset <= LOG_OFFER
-            if logging or self.log_buffer is not None:
-                self.unsettled_reads.append((answer, address, value, "log"))
+                self.unsettled_reads.append((answer, address, value))
 
     def _settle_reads(self, edge):
         if not self.unsettled_reads:
             return
-        offset = (edge - self.c0) % WINDOW
-        update_done = offset == UPDATE_COMPLETE
-        log_done = self.log_buffer is None and (offset > LOG_OFFER or offset < GRADIENT_FIRST)
-        remaining = []
-        for read in self.unsettled_reads:
-            answer, address, value, kind = read
-            if (kind == "update" and update_done) or (kind == "log" and log_done):
-                if self.register_value(address)[1] != value:
-                    answer.known = False
-            else:
-                remaining.append(read)
-        self.unsettled_reads = remaining
+        if (edge - self.c0) % WINDOW != UPDATE_COMPLETE:
+            return
+        for answer, address, value in self.unsettled_reads:
+            if self.register_value(address)[1] != value:
+                answer.known = False
+        self.unsettled_reads = []
 
     def _packet_write(self, packet):
         if packet["opcode"] != OPCODE_WRITE or packet["status"] != STATUS_WRITE:
@@ -828,12 +819,9 @@ class Iqse:
         cross_word = 0
         for position, value in enumerate((taps[0][H_IQ], taps[0][H_QI], taps[1][H_IQ], taps[1][H_QI])):
             cross_word |= (value & 0x3FF) << (10 * position)
-        self.log_buffer = {"start": self.window_start(window) + LOG_OFFER,
+        self.log_buffer = {"start": self.window_start(window) + LOG_OFFER, "entry": entry,
                            "words": ([(2 * entry, tap_words[0]), (2 * entry + 1, tap_words[1])],
                                      [(2 * entry, energy_word), (2 * entry + 1, cross_word)])}
-        self.log_next = (entry + 1) % 128
-        if self.log_next == 0:
-            self.log_wrapped = 1
         self.events.append(("log_entry", self.cycle + 1, entry))
 
     def _log_edge(self, edge, packet):
@@ -850,8 +838,13 @@ class Iqse:
                 address, value = words.pop(0)
                 memory[address] = value
                 self.events.append(("log_write", edge, memory_index, address))
+        # LOG_STATUS advances at the edge where the last word is written
         if not any(self.log_buffer["words"]):
+            self.log_next = (self.log_buffer["entry"] + 1) % 128
+            if self.log_next == 0:
+                self.log_wrapped = 1
             self.log_buffer = None
+            self.events.append(("log_advance", edge, self.log_next))
 
 
 LOGGED_DIRECT_TAPS = (H_II_NEXT, H_II_CENTRE, H_II_PREVIOUS, H_QQ_NEXT, H_QQ_CENTRE, H_QQ_PREVIOUS)

@@ -169,3 +169,108 @@ def test_freq_hold_restart_and_reset():
         iqse.step(*line)
     assert iqse.freq_hold == 0 and iqse.freq == [0, 0]
     assert iqse.register_value(model.ADDR_CONTROL)[1] == 1
+
+
+# Log status pointer
+
+def log_stimulus(events, length, seed=41):
+    """Traffic with no carrier offset and overhead packets at the cycles of `events`."""
+    from stimulus import Link, Polarization
+    link = Link(seed, Polarization(noise=1.0), Polarization(noise=1.0))
+    stimulus = []
+    for cycle, frame in enumerate(link.frames(length)):
+        rx_x, rx_y = model.pack_slots(frame[0]), model.pack_slots(frame[1])
+        overhead = int(cycle in events)
+        if overhead:
+            rx_x, rx_y = model.insert_packet(rx_x, rx_y, events[cycle])
+        stimulus.append((int(cycle >= 6), 1, overhead, rx_x, rx_y))
+    return stimulus
+
+
+def logging_events():
+    # c0 is cycle 9; entry 0 is logged in window 2 and entry 1 in window 3
+    c0 = 9
+    events = {c0: model.make_packet(model.OPCODE_WRITE, model.ADDR_ADAPT_GAIN, 2),
+              c0 + 1: model.make_packet(model.OPCODE_WRITE, model.ADDR_CONTROL, 3)}
+    return events, c0 + 3 * model.WINDOW
+
+
+def read_answer(outputs, cycle):
+    out = outputs[cycle + 8]
+    assert out.valid and out.overhead and out.answer.known, cycle
+    return model.split_answer(model.answer_bits(out.x_soft, out.y_soft))["data"]
+
+
+def test_log_status_moves_with_last_word():
+    events, window = logging_events()
+    for cycle in range(window + 38, window + 51):
+        events[cycle] = model.make_packet(model.OPCODE_READ, model.ADDR_LOG_STATUS)
+    iqse, outputs = model.run(log_stimulus(events, window + 80))
+
+    # free ports: words 2 at T + 46 and 3 at T + 47 on both logs
+    writes = [event for event in iqse.events if event[0] == "log_write" and event[1] > window]
+    assert writes == [("log_write", window + 46, 0, 2), ("log_write", window + 46, 1, 2),
+                      ("log_write", window + 47, 0, 3), ("log_write", window + 47, 1, 3)]
+    assert ("log_entry", window + 44, 1) in iqse.events
+    assert ("log_advance", window + 47, 2) in iqse.events
+    # a read in cycle n returns the pointer held in cycle n + 1
+    values = [read_answer(outputs, cycle) for cycle in range(window + 38, window + 51)]
+    assert values == [1] * 8 + [2] * 5
+
+
+def test_log_status_waits_for_held_back_word():
+    events, window = logging_events()
+    read = model.OPCODE_READ
+    entry = 1
+    for offset in range(40, 44):
+        events[window + offset] = model.make_packet(read, model.ADDR_LOG + 4 * entry + offset % 4)
+    status_reads = (44, 57, 59)
+    for offset in status_reads:
+        events[window + offset] = model.make_packet(read, model.ADDR_LOG_STATUS)
+    second_word = model.ADDR_LOG + 4 * entry + 2
+    for offset in range(45, 57):
+        events[window + offset] = model.make_packet(read, second_word + offset % 2)
+    events[window + 58] = model.make_packet(read, second_word)
+    events[window + 60] = model.make_packet(read, second_word + 1)
+    iqse, outputs = model.run(log_stimulus(events, window + 90))
+
+    # T + 46 is free on the tap log, then the reads hold word 3 back until T + 59
+    tap_writes = [event[1] for event in iqse.events
+                  if event[0] == "log_write" and event[2] == 0 and event[1] > window]
+    assert tap_writes == [window + 46, window + 59]
+    waits = [event for event in iqse.events if event[0] == "log_wait" and event[2] == 0]
+    assert len(waits) == 12 and all(event[3] == 3 for event in waits)
+    assert ("log_advance", window + 59, 2) in iqse.events
+    assert [read_answer(outputs, window + offset) for offset in status_reads] == [1, 1, 2]
+
+    # reads after the pointer reports the entry return its new word
+    new_word = iqse.tap_log[3]
+    assert read_answer(outputs, window + 58) == new_word & 0xFFFFFFFF
+    assert read_answer(outputs, window + 60) == new_word >> 32
+    # the held-back reads return the word from before: never written, so unknown
+    assert not any(outputs[window + offset + 8].answer.known for offset in range(45, 57))
+
+
+def test_log_status_with_drop():
+    # tap log reads from T + 44 let entry 1's word 2 through at T' + 32 alone and its
+    # word 3 at T' + 44, the next entry's due edge, which is not before it: entry 2 is dropped
+    events, window = logging_events()
+    read = model.OPCODE_READ
+    following = window + model.WINDOW
+    for cycle in range(window + 44, following + 42):
+        events[cycle] = model.make_packet(read, model.ADDR_LOG + cycle % 8)
+    status_reads = [following + 30] + list(range(following + 42, following + 47))
+    for cycle in status_reads:
+        events[cycle] = model.make_packet(read, model.ADDR_LOG_STATUS)
+    iqse, outputs = model.run(log_stimulus(events, following + model.WINDOW + 60))
+
+    tap_writes = [event[1] for event in iqse.events
+                  if event[0] == "log_write" and event[2] == 0 and event[1] > window]
+    assert tap_writes[:2] == [following + 32, following + 44]
+    assert ("log_drop", following + 44) in iqse.events
+    assert ("log_advance", following + 44, 2) in iqse.events
+    # overflow is bit 8; the dropped entry does not move the pointer, the next one takes 2
+    values = [read_answer(outputs, cycle) for cycle in status_reads]
+    assert values == [1, 1, 0x102, 0x102, 0x102, 0x102]
+    assert ("log_entry", following + model.WINDOW + 44, 2) in iqse.events
+    assert ("log_advance", following + model.WINDOW + 47, 3) in iqse.events

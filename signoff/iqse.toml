@@ -1,10 +1,13 @@
 include = "signoff/iqse.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 4
 
 # The routed partition's views. CI writes views of the placed partition
 # and runs the early check with -D partition_views=build/flow/partition/views.
+# make signoff runs bench and gatesim once more for each own bench, with
+# -D design=designs/iqse_freq_hold.json and designs/iqse_log_status.json.
 [vars]
+design = "design.json"
 partition_views = "build/flow/partition/final"
 top_dir = "build/flow/top"
 
@@ -34,6 +37,20 @@ name = "iqse_partition"
 lef = "$partition_views/iqse_partition.lef"
 gds = "build/flow/partition/6_final.gds"
 lib = { slow = "$partition_views/iqse_partition.SS.lib", fast = "$partition_views/iqse_partition.FF.lib", typical = "$partition_views/iqse_partition.TT.lib" }
+
+# Own benches beside the locked one: frequency hold, and the log status
+# pointer against the log writes
+[[extra_bench]]
+top = "iqse_freq_hold_tb"
+files = ["tb/iqse_freq_hold_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=freq_hold", "+test=freq_hold_reset"]
+
+[[extra_bench]]
+top = "iqse_log_status_tb"
+files = ["tb/iqse_log_status_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=log_status_reads", "+test=log_status_contention"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -36,8 +36,10 @@ wire         loop_blank;
 wire         packet_valid;
 wire         adapt_enable;
 wire         log_enable;
+wire         freq_hold;
 wire   [3:0] kp;
 wire   [3:0] ki;
+wire   [3:0] loop_ki;
 wire   [3:0] mu;
 wire   [3:0] interval;
 wire  [39:0] phase_errors_x;
@@ -224,13 +226,17 @@ iqse_partition u_part3 (
 );
 
 // Phase loops
+// Both loops see ki as 0 while freq_hold is set, which holds their
+// frequency registers. LOOP_GAIN reads back the register's own ki.
+assign loop_ki = freq_hold ? 4'd0 : ki;
+
 iqse_phase_loop u_loop_x (
     .clk          (clk),
     .reset        (reset),
     .restart_now  (restart_now),
     .loop_blank   (loop_blank),
     .kp           (kp),
-    .ki           (ki),
+    .ki           (loop_ki),
     .phase_errors (phase_errors_x),
     .loop_sincos  (loop_sincos_x),
     .phase        (phase_x),
@@ -243,7 +249,7 @@ iqse_phase_loop u_loop_y (
     .restart_now  (restart_now),
     .loop_blank   (loop_blank),
     .kp           (kp),
-    .ki           (ki),
+    .ki           (loop_ki),
     .phase_errors (phase_errors_y),
     .loop_sincos  (loop_sincos_y),
     .phase        (phase_y),
@@ -299,6 +305,7 @@ iqse_registers u_registers (
     .error_log_data  (error_log_data),
     .adapt_enable    (adapt_enable),
     .log_enable      (log_enable),
+    .freq_hold       (freq_hold),
     .restart_pending (restart_pending),
     .kp              (kp),
     .ki              (ki),

@@ -3,8 +3,10 @@
 // enabled. Its four words are taken into the buffer at edge T_W + 44, when
 // the update is complete, and offered from edge T_W + 46. Each SRAM then
 // writes its two words in its own free cycles, since a packet read always
-// gets the port first. A due entry that finds a word of the previous one
-// still waiting is dropped and sets the overflow flag.
+// gets the port first. The entry pointer moves only at the edge that writes
+// the buffer's last waiting word, so LOG_STATUS never names an entry whose
+// words are not yet in both SRAMs. A due entry that finds a word of the
+// previous one still waiting is dropped and sets the overflow flag.
 module iqse_logger (
     input              clk,
     input              reset,
@@ -48,6 +50,7 @@ wire        tap_written;
 wire        error_written;
 wire  [1:0] tap_left_after;
 wire  [1:0] error_left_after;
+wire        last_written;
 
 // Update count, held at 0 while logging is off
 always @(posedge clk) begin
@@ -70,6 +73,7 @@ assign tap_written = tap_words_left != 2'd0 && !buffer_new && !log_read_tap;
 assign error_written = error_words_left != 2'd0 && !buffer_new && !log_read_error;
 assign tap_left_after = tap_written ? tap_words_left - 2'd1 : tap_words_left;
 assign error_left_after = error_written ? error_words_left - 2'd1 : error_words_left;
+assign last_written = busy && tap_left_after == 2'd0 && error_left_after == 2'd0;
 
 always @(posedge clk) begin
     if (reset)
@@ -98,7 +102,7 @@ always @(posedge clk) begin
         next_entry <= 7'd0;
         wrapped <= 1'b0;
     end
-    else if (accept) begin
+    else if (last_written) begin
         next_entry <= next_entry + 7'd1;
         wrapped <= wrapped || next_entry == 7'd127;
     end

@@ -23,6 +23,7 @@ module iqse_registers (
     input       [63:0] error_log_data,
     output reg         adapt_enable,
     output reg         log_enable,
+    output reg         freq_hold,
     output reg         restart_pending,
     output reg   [3:0] kp,
     output reg   [3:0] ki,
@@ -68,6 +69,8 @@ reg  [31:0] data_2;
 reg         log_2;
 reg         log_error_2;
 reg         log_half_2;
+reg         hold_read_2;
+wire [31:0] answer_data;
 reg  [47:0] answer_3;
 reg  [47:0] answer_4;
 reg  [47:0] answer_5;
@@ -113,10 +116,12 @@ always @(posedge clk) begin
     if (reset) begin
         adapt_enable <= 1'b1;
         log_enable <= 1'b0;
+        freq_hold <= 1'b0;
     end
     else if (write_control) begin
         adapt_enable <= write_data[0];
         log_enable <= write_data[1];
+        freq_hold <= write_data[3];
     end
 end
 
@@ -216,12 +221,19 @@ always @(posedge clk) begin
     log_half_2 <= address[0];
 end
 
+// freq_hold reads back through its own register, ORed into the answer at
+// edge n+3, so the read select into data_2 keeps bit 3 of CONTROL at 0.
+always @(posedge clk) begin
+    hold_read_2 <= status == STATUS_READ && address == 11'h001 && freq_hold;
+end
+
 // Log word joins the answer (n+3)
 assign log_word = log_error_2 ? error_log_data : tap_log_data;
 assign log_half = log_half_2 ? log_word[63:32] : log_word[31:0];
+assign answer_data = log_2 ? log_half : data_2;
 
 always @(posedge clk) begin
-    answer_3 <= {status_2, tag_2, address_2, log_2 ? log_half : data_2};
+    answer_3 <= {status_2, tag_2, address_2, answer_data[31:4], answer_data[3] | hold_read_2, answer_data[2:0]};
 end
 
 // Delay to the answer register (n+8)
