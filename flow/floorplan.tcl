@@ -43,17 +43,22 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2" $cell_area $macro_area]
 
 # outline
-# A partition is sized for the start utilization at its aspect ratio. The top
-# is a strip of four partitions and the centre column, with a band for port
-# buffers along each long edge. The column holds the top's own logic and log
-# SRAMs at the start utilization, and is never narrower than 55 um.
+# The partition's die is the fixed outline. Its netlist must fit at no more
+# than the start utilization, and starts lower where it has shrunk since the
+# outline was fixed. The top is a strip of four partitions and the centre
+# column, with a band for port buffers along each long edge. The column holds
+# the top's own logic and log SRAMs at the start utilization, and is never
+# narrower than 55 um.
 if {$level eq "partition"} {
-    set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-    set core_width [snap [expr {sqrt($core_area * $partition_aspect)}] [expr {8 * $site_width}]]
-    set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
+    lassign $fixed_die($level) die_width die_height
     set margin_x $core_margin
-    set die_width [expr {$core_width + 2 * $margin_x}]
-    set die_height [expr {$core_height + 2 * $core_margin}]
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+    puts [format "floorplan: start utilization %.1f%%" [expr {100 * $utilization}]]
+    if {$utilization > $start_utilization} {
+        error [format "floorplan: the netlist needs %.1f%% of the fixed outline, over %.1f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    }
 } else {
     set partition_master [[ord::get_db] findMaster iqse_partition]
     set partition_width [expr {[$partition_master getWidth] / double($dbu)}]

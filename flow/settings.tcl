@@ -76,10 +76,10 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 set start_utilization 0.53
-# Outline of release 1.1 (specification, Floorplan). The floorplan derives
-# it from the synthesis and stops if it no longer comes out the same.
-array set fixed_die {partition {115.776 96.660} top {531.360 107.460}}
-set partition_aspect 1.2
+# Outline fixed at RTL freeze (specification, Floorplan). The partition
+# takes it as given, and the top derives it from the partition's LEF and
+# stops if it comes out different.
+array set fixed_die {partition {127.008 106.380} top {576.288 117.180}}
 set core_margin 1.08
 set macro_halo 1.08
 set hold_band_width 3.24
@@ -113,8 +113,8 @@ set spare_row_width 4.32
 # Cluster grid pitch across and along the partition's core and the top's
 # centre column, and the width of the band boxes beside the column that
 # take one cluster each
-array set spare_pitch {partition 24.0 top 27.0}
-array set spare_pitch_along {partition 24.0 top 36.0}
+array set spare_pitch {partition 26.0 top 27.0}
+array set spare_pitch_along {partition 27.0 top 39.0}
 set spare_band_width 26.0
 # Every cell of the logic lies within spare_reach of a cluster. The top's
 # bands away from the column have no cluster (flow/spares.tcl), so their

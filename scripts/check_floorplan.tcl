@@ -54,9 +54,9 @@ set dbu [$block getDefUnits]
 lassign [area_of $block] cells macros core_area
 if {$level eq "partition"} {
     set utilization [expr {($cells + $macros) / $core_area}]
-    note [format "start utilization %.1f%% (target %.1f%%)" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
-    if {abs($utilization - $start_utilization) > 0.01} {
-        fail [format "start utilization %.1f%%, not %.1f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    note [format "start utilization %.1f%% (at most %.1f%%)" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    if {$utilization > $start_utilization} {
+        fail [format "start utilization %.1f%%, over %.1f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
     }
 }
 
@@ -71,6 +71,26 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 lassign [area_of $block] cells macros core_area
 note [format "placed utilization %.1f%%" [expr {100 * ($cells + $macros) / $core_area}]]
+
+# outline fixed at RTL freeze
+proc check_size {what box width height} {
+    set actual_width [microns [$box dx]]
+    set actual_height [microns [$box dy]]
+    note [format "%s %.3f x %.3f um" $what $actual_width $actual_height]
+    if {abs($actual_width - $width) > 0.0005 || abs($actual_height - $height) > 0.0005} {
+        fail [format "%s is %.3f x %.3f um, not the fixed %.3f x %.3f um" $what $actual_width $actual_height $width $height]
+    }
+}
+check_size die $die {*}$fixed_die($level)
+if {$level eq "top"} {
+    set partitions 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "iqse_partition"} continue
+        check_size [$inst getName] [$inst getBBox] {*}$fixed_die(partition)
+        incr partitions
+    }
+    if {$partitions != 4} { fail "$partitions partitions, not 4" }
+}
 
 # macros
 set halo [expr {round($macro_halo * $dbu)}]

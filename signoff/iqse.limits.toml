@@ -55,7 +55,10 @@ macro_mw.fakeram_256x64 = 1.5
 figure = "bench_symbols_per_cycle"
 min = 16
 
-# Outline fixed at RTL freeze: 576.288 x 117.180 um
+# Outline fixed at RTL freeze (partition RTL at 3659ed8): die 576.288 x 117.180 um,
+# partitions 127.0 x 106.4 um. The area is held both ways, since a smaller die moves the pins
+# that carrier recovery and the FEC decoder were planned against.
 [[goal]]
 figure = "die_area_um2"
+min = 67529
 max = 67530

@@ -30,3 +30,9 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
+
+# Outline fixed at RTL freeze (partition RTL at 3659ed8): 127.008 x 106.380 um
+[[goal]]
+figure = "die_area_um2"
+min = 13511
+max = 13512
