@@ -14,7 +14,10 @@ read_clocked_sdc
 report_stage 9_global_route.before_repair
 
 # repair
-repair_design -slew_margin $slew_margin
+# The write address nets that run from the window writer to both SRAMs came
+# out over 10% slower after extraction than on the global routes, so the
+# partition repairs slew here with twice the flow's margin.
+repair_design -slew_margin [expr {2 * $slew_margin}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
