@@ -43,15 +43,15 @@ iqse_eco,timed_endpoints,10595
 iqse_eco,wire_length_um,167241
 iqse_partition,bench_cycles,12000
 iqse_partition,bench_symbols_per_cycle,4
-iqse_partition,cell_area_um2,5637.93
-iqse_partition,core_area_um2,10736.7
-iqse_partition,die_area_um2,11190.9
+iqse_partition,cell_area_um2,5638.73
+iqse_partition,core_area_um2,13011.7
+iqse_partition,die_area_um2,13511.1
 iqse_partition,excepted_endpoints,0
 iqse_partition,exceptions,1
-iqse_partition,hold_slack_ns,0.005123
+iqse_partition,hold_slack_ns,0.008797
 iqse_partition,period_ns,1.1428
-iqse_partition,power_mw,25.19
-iqse_partition,setup_slack_ns,0.030119
+iqse_partition,power_mw,25.2664
+iqse_partition,setup_slack_ns,0.029668
 iqse_partition,synth_cells,39092
 iqse_partition,timed_endpoints,18290
-iqse_partition,wire_length_um,146235
+iqse_partition,wire_length_um,148098
