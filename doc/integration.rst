@@ -14,7 +14,9 @@ Carrier recovery drives ``rx_`` on the north edge and the FEC decoder takes
 slot 9 are guard symbols: the copy to the west must deliver its last symbol
 as this copy's slot 0, and the copy to the east its first symbol as slot 9.
 The block adds no register between ``rx_`` and ``fec_``, so its latency of 8
-cycles is entirely inside the partitions.
+cycles is entirely inside the partitions. Carrier recovery must leave no
+more residual phase and frequency than the phase loop acquires
+(specification, Loop equations).
 
 Timing at the boundary
 ----------------------
@@ -32,10 +34,10 @@ Timing at the boundary
      - 18% of the period after ``clk`` in both modes (206 ps at 875 MHz, 1.8 ns in scan shift at 10 ns), ``scan_en`` static in functional operation
 
 In scan shift (``scan_en`` high, ``clk`` at 10 ns) the ``rx_*`` and
-``rst_n`` inputs keep 460 ps and the ``fec_*`` outputs 520 ps, and the
-``scan_*`` ports have 1.75 ns. Every budget is measured from the mean clock
-arrival at the block's own registers, so the chip's tree must bring ``clk``
-to the block's pin earlier by the block's insertion delay (below).
+``rst_n`` inputs keep 460 ps and the ``fec_*`` outputs 520 ps. Every budget
+is measured from the mean clock arrival at the block's own registers, so the
+chip's tree must bring ``clk`` to the block's pin earlier by the block's
+insertion delay (below).
 
 ``clk`` enters at the north centre. ``clk_adapt`` is made inside the block
 and never leaves it. There is no asynchronous input.

@@ -313,13 +313,13 @@ update.
      - contents
    * - tap log
      - 2e
-     - X: ``[9:0]`` hII[-1], ``[19:10]`` hII[0], ``[29:20]`` hII[1], ``[39:30]`` hQQ[-1], ``[49:40]`` hQQ[0], ``[59:50]`` hQQ[1], ``[63:60]`` low bits of UPDATES
+     - X: ``[9:0]`` hII[-1], ``[19:10]`` hII[0], ``[29:20]`` hII[1], ``[39:30]`` hQQ[-1], ``[49:40]`` hQQ[0], ``[59:50]`` hQQ[1], ``[63:60]`` UPDATES[3:0] after that update
    * - tap log
      - 2e+1
      - Y, same layout
    * - error log
      - 2e
-     - ``[15:0]`` X I error energy, ``[31:16]`` X Q, ``[47:32]`` Y I, ``[63:48]`` Y Q, each the four-partition sum saturated to 16 bits
+     - ``[15:0]`` X I error energy, ``[31:16]`` X Q, ``[47:32]`` Y I, ``[63:48]`` Y Q, each the four-partition sum, unsigned, clipped to 65535
    * - error log
      - 2e+1
      - ``[9:0]`` X hIQ, ``[19:10]`` X hQI, ``[29:20]`` Y hIQ, ``[39:30]`` Y hQI, ``[63:40]`` zero
@@ -329,10 +329,13 @@ takes its port in the cycle it needs it, and a log write that wants the port
 in that cycle waits in a one-entry buffer for the next free cycle. A read
 therefore returns the word as it was before any write that has not yet been
 made, and a read of the word being logged in the same cycle returns the old
-word. If an entry is due while the buffer still holds the previous one, the
-new entry is dropped and overflow is set until reset. A read of a word that
-was never written since power-up returns unknown data. Firmware clears
-log_enable before reading the log for the skew.
+word. An entry already in the buffer is still written after log_enable is
+cleared. Reset empties the buffer. A word due at the edge where the reset
+acts may or may not be written. An entry that is dropped because the
+previous one was not yet written (specification, Logger) sets overflow until
+reset. A read of a word that was never written since power-up returns
+unknown data. Firmware clears log_enable before reading the log for the
+skew.
 
 Reading the skew
 ~~~~~~~~~~~~~~~~

@@ -131,7 +131,7 @@ which is ``Im(y conj(d))/8`` on the error, and lies in 9 bits. A partition
 adds its two own symbols per polarization. The sum is forced to 0 unless its
 input cycle was a data cycle (valid and not overhead) that was accepted out
 of reset. The result, 10 bits, leaves on ``loop_perr_x`` and
-``loop_perr_y``.
+``loop_perr_y``. Reset clears ``loop_perr``.
 
 Outputs
 ~~~~~~~
@@ -262,6 +262,12 @@ entry of the P that was loaded at edge m-1.
 A positive E means that the received symbols are turned counter-clockwise
 from their decisions, and P grows to turn them back.
 
+At the reset gains and a noise of 1.2 per component in input LSBs, the loop
+acquires a residual phase within 0.3 rad of either sign and a residual
+frequency of up to 4e-5 rad per symbol, with no decision error. From a
+larger phase it can settle at a false lock, with about half of the decision
+components wrong.
+
 Restart and reset of the loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -373,7 +379,8 @@ error energies:
 
 A half engine adds only the four centre and cross products (the last four
 product rows) for the other symbol s' of the same word. ``GRAD_ENGINES``
-sets how engines share the reads.
+sets how engines share the reads. The block's partitions are built with
+``GRAD_ENGINES`` = 1.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +391,7 @@ sets how engines share the reads.
    * - 1
      - one full engine
      - X when t is even, Y when t is odd; s = a when t mod 4 is 0 or 1, else b
-   * - 2 (planned)
+   * - 2
      - full engines for X and Y
      - both polarizations; s = a when t is even, else b
    * - 3
@@ -405,8 +412,9 @@ After the walk of window W, each partition sends ten words on
 ``adapt_grad_data``, two 19-bit sums each, word j in the ``clk_adapt`` cycle
 that starts at edge ``T_{W+2} + 18 + 2j`` (j = 0 to 9), with
 ``adapt_grad_valid`` high and ``adapt_grad_update`` set when the walked half
-was filled. Outside those cycles both flags are low. The sums of a walk of a half that was not
-filled are zero. While a reset enters, ``clk_adapt`` runs at the ``clk`` rate
+was filled. Outside those cycles both flags are low. In window 0 after
+reset no words are sent. The sums of a walk of a half that was not filled
+are zero. While a reset enters, ``clk_adapt`` runs at the ``clk`` rate
 for up to two cycles before the partition's own reset register acts, and the
 ``adapt_grad_`` outputs in those cycles carry no meaning.
 
@@ -460,11 +468,10 @@ The update from fill W is complete by edge ``T_{W+2} + 44``. The energies
 E of the four partitions are summed for the log. The integrators may change
 at any edge from ``T_{W+2} + 18`` to ``T_{W+2} + 44``, so a tap or UPDATES
 read sampled in that stretch of a window may return the value before or
-after the update, and the order there is free. The settings that an update
-uses (adapt_enable, mu, log_enable and interval) are sampled somewhere in
-``T_{W+2} + 18`` to ``T_{W+2} + 47``, and a write that lands in that stretch
-takes effect at this update or the next. ``LOG_STATUS`` advances when the
-entry's last word is written.
+after the update, and the order there is free. An update samples
+adapt_enable and mu somewhere in ``T_{W+2} + 18`` to ``T_{W+2} + 44``, and a
+write that lands in that stretch takes effect at this update or the next.
+``LOG_STATUS`` advances when the entry's last word is written.
 
 Tap broadcast and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,9 +557,18 @@ the first update after logging starts is always logged. The count returns to
 0 at reset and whenever log_enable is written from 0 to 1. Its four
 words are offered to the SRAMs from edge ``T_{W+2} + 46``, word 2e then word
 2e+1 on each SRAM, one per free cycle of that SRAM. A cycle is free when no
-packet read of that SRAM is presented at the same edge. An entry that is due
-while the previous one is still waiting is dropped and sets
-``LOG_STATUS.overflow``.
+packet read of that SRAM is presented at the same edge. An update's entry
+falls due at edge ``T_{W+2} + 44``, with log_enable and interval as sampled
+there, and is dropped, setting ``LOG_STATUS.overflow``, when the previous
+entry's last word was not written before that edge.
+
+The next entry and wrapped in ``LOG_STATUS`` move at the edge that writes
+the entry's last word, the later of the two SRAMs' second writes. With no
+packet read of the log, the words are written at edges ``T_{W+2} + 46`` and
+``T_{W+2} + 47``, so a ``LOG_STATUS`` read in cycle ``T_{W+2} + 45`` still
+returns e and one in cycle ``T_{W+2} + 46`` returns e+1. While packet reads
+keep a port busy, the pointer waits with the words, so firmware that sees e
+counted can read its words at once.
 
 Floorplan
 ---------
@@ -560,24 +576,26 @@ Floorplan
 The block is a strip between carrier recovery to the north and the FEC
 decoder to the south. Data enters on the north edge and leaves on the south
 edge in symbol order from west to east, and ``clk`` and ``rst_n`` enter at
-the north centre. The partition's RTL was frozen at commit 3659ed8. Release
-1.1 changes the top's clock divider (Clocks) and the synthesis mapping, and
-the outline below follows from that synthesis. It is fixed for release 1.1:
-the floorplan stage derives it again on every run and stops if it comes out
-different. The die area is also a goal of the top's sign-off (at most
-67,530 um2, the outline of release 1.0).
+the north centre. The outline was fixed at RTL freeze, when the partition's
+RTL was frozen at commit 3659ed8: a die of 576.288 x 117.180 um and
+partitions of 127.008 x 106.380 um, with every pin where that outline puts
+it, so that the chip floorplan and the neighbours' pin plans line up with the
+block. The floorplan stage takes the partition's die as given and derives the
+top's from the partition's LEF, and stops if it comes out different. The
+floorplan check holds the die and every partition to these sizes, and both
+levels' sign-off holds the die area as a goal (67,529 to 67,530 um2 at the
+top, 13,511 to 13,512 um2 at the partition).
 
-A partition is sized from its synthesized cell area with scan (5,122.8 um2)
-and its two regfiles (561.8 um2) at the 53% start utilization, which needs
-a core of 10,725.7 um2. At the aspect ratio of 1.2, snapped to 8 sites in x
-and 2 rows in y, the core is 113.616 x 94.500 um (10,736.7 um2, 52.9% at
-the start), and a 1.08 um margin on every side gives the die. The top's
-centre column holds the top's own logic and log SRAMs, whose 1,496.5 um2 of
-cells with scan and 1,404.5 um2 of macros need 5,473.6 um2 at 53%, or
-52.0 um across the partition and the two bands. The column is never
-narrower than 55 um, which was planned for the log SRAMs and the loop
-logic, so it stays at 55.296 um, as in release 1.0. The die is four
-partitions, two channels and the column, with the bands above and below.
+The outline was derived from the first synthesis at the 53% start
+utilization. The partition's synthesis has shrunk since, because ABC now
+maps to a delay target, so the partition starts lower. Its cell area with
+scan (5,122.8 um2) and its two regfiles (561.8 um2) take 43.7% of the
+124.848 x 104.220 um core (13,011.7 um2), inside a 1.08 um margin on every
+side. The flow adds no cell to reach 53%. The top's centre column holds the
+top's own logic and log SRAMs, and is never narrower than 55 um, which was
+planned for the log SRAMs and the loop logic, so it is 55.296 um on the
+0.432 um grid of the partitions' origins. The die is four partitions, two
+channels and the column, with the bands above and below.
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +604,8 @@ partitions, two channels and the column, with the bands above and below.
      - size
      - contents
    * - ``u_part0`` to ``u_part3``
-     - 115.776 x 96.660 um each, R0
-     - one partition each, 52.9% utilization at the start
+     - 127.008 x 106.380 um each, R0
+     - one partition each, 43.7% utilization at the start
    * - channels between ``u_part0`` and ``u_part1``, and ``u_part2`` and ``u_part3``
      - 5.2 um
      - no cells
@@ -598,11 +616,8 @@ partitions, two channels and the column, with the bands above and below.
      - 4.3 um
      - port buffers in slot order, repeaters of the ``loop_`` and ``adapt_`` nets, and in the north band the clock branches with each partition's ``clk_adapt`` gate and the two cells after its split, at the x of its clock pins
    * - die
-     - 531.360 x 107.460 um (4.94:1), 57,100 um2
+     - 576.288 x 117.180 um (4.92:1), 67,529 um2
      -
-
-The die of release 1.0 was 576.288 x 117.180 um (67,529 um2), with
-partitions of 127.0 x 106.4 um.
 
 Planned size
 ~~~~~~~~~~~~
@@ -997,8 +1012,9 @@ the chains.
 Clusters are placed by the scan swap stage, after the floorplan has fixed
 the outline from the synthesized area, so neither the synthesized netlist
 nor the outline holds them. The cluster centres lie on a grid over the
-partition's core (pitch 24 um, 5 by 4) and over the top's centre column
-(pitch 27 um across and 36 um along it, 3 by 3), and the top has one more
+partition's core (pitch 26 um across and 27 um along it, 5 by 4) and over
+the top's centre column (pitch 27 um across and 39 um along it, 3 by 3),
+and the top has one more
 cluster in the north and in the south band on each side of the column, in
 boxes 26 um wide. The placer pulls some registers of the column out into
 those corners of the bands: tap adaptation capture registers north,
@@ -1023,44 +1039,26 @@ dont_touch, so buffer removal, repair and the tree leave them alone. The
 flops are left free of dont_touch because the tree and the chains connect
 them, and OpenROAD refuses a connection to a dont_touch cell.
 
-Frequency hold (release 1.4)
-----------------------------
+Frequency hold
+--------------
 
-Release 1.4 adds ``CONTROL[3]`` (freq_hold, see the interface's "Frequency
-hold") as a metal-only change of release 1.3, so its RTL is written to the
-registers that the change builds from spare cells, because ``equiv``
-compares register by register:
+``CONTROL[3]`` (freq_hold, see the interface's "Frequency hold") holds the
+frequency registers of both phase loops. Two registers carry it:
 
 .. list-table::
    :header-rows: 1
 
    * - register
      - loaded
-     - built from
    * - ``freq_hold``
      - at edge n+2 of a ``CONTROL`` write with bit 3 of its data, cleared by reset
-     - an ``SDFHx4`` beside the ``CONTROL`` registers, with a NAND2, an OAI21 and an OR2 for its next state
    * - ``u_registers.hold_read_2``
      - at every edge with a ``CONTROL`` read and freq_hold (edge n+2 of the read)
-     - an ``SDFHx1`` beside the answer delay line, with a NAND2 and an OR2
 
-The loops take ki gated to 0 while freq_hold is 1. The flattened top has no
-single frequency enable (the ``ki != 0`` enable is folded into each
-frequency register's own logic), so the change puts an OR2 on each
-inverted and a NOR2 on each true net by which ki enters the loops, and
-moves the loops' pins to them. ``LOOP_GAIN`` keeps reading the ungated ki.
-The read-back goes through its own register and an OR2 into bit 3 of
-``answer_3``, not into the read select before ``data_2``, which is the top's
-tightest setup path, so the answer stays in cycle n+8.
-
-The change is a patch to a copy of the release 1.3 RTL (``eco/``). The
-ECO stage starts from release 1.3's final top as the flow builds it, joins
-the spare cells and existing pins by a change list whose cells and nets
-are found by query, and reroutes only the nets it touched. It adds,
-removes, moves and resizes no cell. Its sign-off compares the result with
-release 1.3's committed final top DEF (``frozen``: base layers, placement,
-clock tree, ports, pins, pin order and outline), with the patched RTL
-synthesized (``equiv``) and with the patched RTL (``rtl``).
+The loops take ki gated to 0 while freq_hold is 1, and ``LOOP_GAIN`` keeps
+reading the ungated ki. The read-back goes through its own register into
+bit 3 of ``answer_3``, not into the read select before ``data_2``, which is
+the top's tightest setup path, so the answer stays in cycle n+8.
 
 Skew readout
 ------------
@@ -1078,14 +1076,16 @@ is
 
 ``skew = ((hII[-1] - hII[1]) - (hQQ[-1] - hQQ[1])) / (hII[0] + hQQ[0])``
 
-The estimate is first-order and reads slightly low. For skews up to 0.2
-symbol at the bench's noise it must lie within 0.03 symbol of the applied
-skew, which is the tolerance that the skew runs state. The bench's skew run
-applies +0.150 to X and -0.100 to Y. The skew_range run adapts with no skew
-and reads the taps, then applies -0.200 to X and +0.200 to Y, adapts from
-there and reads them again, so that the readout is judged at zero and at the
-far end of each sign. Each run's tap answers are compared bit for bit with
-the reference model.
+The skew runs add a noise of 1.0 per component in input LSBs (an SNR of
+about 25 dB). At that noise the estimate must lie within 0.03 symbol of the
+applied skew for skews up to 0.2 symbol, which is the tolerance that the
+skew runs state. The estimate is first-order and reads slightly low, and
+lower at more noise. For a skew of 0.2 it reads about 0.18 at 2.0 per
+component and 0.16 at 3.0. The bench's skew run applies +0.150 to X and
+-0.100 to Y. The skew_range run adapts with no skew and reads the taps, then
+applies -0.200 to X and +0.200 to Y, adapts from there and reads them again,
+so that the readout is judged at zero and at the far end of each sign. Each
+run's tap answers are compared bit for bit with the reference model.
 
 Bench figures
 -------------
