@@ -111,11 +111,15 @@ set spare_tie_loads 16
 set spare_prefix spare_
 set spare_row_width 4.32
 # Cluster grid pitch across and along the partition's core and the top's
-# centre column, and the width of the band boxes beside the column that
-# take one cluster each
+# centre column, the width of a band box beside the column that takes one
+# cluster, and the boxes side by side on each side of the column in the
+# north and the south band. The tap adaptation capture registers spread up
+# to 57 um east of the column in the north band, towards the partitions'
+# adapt_ pins, so the north band has two boxes a side.
 array set spare_pitch {partition 26.0 top 27.0}
 array set spare_pitch_along {partition 27.0 top 39.0}
 set spare_band_width 26.0
+array set spare_band_boxes {north 2 south 1}
 # Every cell of the logic lies within spare_reach of a cluster. The top's
 # bands away from the column have no cluster (flow/spares.tcl), so their
 # cells are held to spare_band_reach only.

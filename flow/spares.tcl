@@ -2,12 +2,13 @@
 #
 # Each cluster holds the level's fixed mix (spare_mix), packed into rows of
 # at most spare_row_width. The cluster centres lie on a grid over the
-# partition's core, or over the top's centre column, with one more in the
-# north and the south band on each side of the column. The rest of the
-# top's bands gets none, because a spare flop there is a clock sink far from
-# any register, which broke the clock slew and port skew limits at sign-off
-# when it was tried. A centre that falls on a macro, its halo, a
-# hold-buffer band, a channel or a tap moves to the nearest free place.
+# partition's core, or over the top's centre column, with more in the
+# north and the south band on each side of the column (spare_band_boxes).
+# The rest of the top's bands gets none, because a spare flop there is a
+# clock sink far from any register, which broke the clock slew and port
+# skew limits at sign-off when it was tried. A centre that falls on a
+# macro, its halo, a hold-buffer band, a channel or a tap moves to the
+# nearest free place.
 # Cells are fixed, and all but the flops are marked dont_touch after
 # they are tied, so that repair and buffer removal leave them alone. Spare
 # flops get their clock at the scan stitch and stay free of dont_touch,
@@ -159,10 +160,10 @@ if {$level eq "partition"} {
     # beside it: tap adaptation capture registers north, towards the
     # partitions' adapt_ pins, and the answer delay line south, towards the
     # answer's fec_ pins.
-    set width [dbu $spare_band_width]
     set north_y [[[$block findInst u_part0] getBBox] yMax]
     set south_y [[[$block findInst u_part0] getBBox] yMin]
-    foreach {y1 y2} [list $north_y [$core yMax] [$core yMin] $south_y] {
+    foreach {band y1 y2} [list north $north_y [$core yMax] south [$core yMin] $south_y] {
+        set width [dbu [expr {$spare_band_boxes($band) * $spare_band_width}]]
         lappend regions [list [expr {$column_x1 - $width}] $y1 $column_x1 $y2 $spare_band_width $spare_band_width]
         lappend regions [list $column_x2 $y1 [expr {$column_x2 + $width}] $y2 $spare_band_width $spare_band_width]
     }

@@ -73,20 +73,21 @@ lassign [area_of $block] cells macros core_area
 note [format "placed utilization %.1f%%" [expr {100 * ($cells + $macros) / $core_area}]]
 
 # outline fixed at RTL freeze
-proc check_size {what box width height} {
-    set actual_width [microns [$box dx]]
-    set actual_height [microns [$box dy]]
+proc check_size {what dx dy width height} {
+    set actual_width [microns $dx]
+    set actual_height [microns $dy]
     note [format "%s %.3f x %.3f um" $what $actual_width $actual_height]
     if {abs($actual_width - $width) > 0.0005 || abs($actual_height - $height) > 0.0005} {
         fail [format "%s is %.3f x %.3f um, not the fixed %.3f x %.3f um" $what $actual_width $actual_height $width $height]
     }
 }
-check_size die $die {*}$fixed_die($level)
+check_size die [$die dx] [$die dy] {*}$fixed_die($level)
 if {$level eq "top"} {
     set partitions 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "iqse_partition"} continue
-        check_size [$inst getName] [$inst getBBox] {*}$fixed_die(partition)
+        set box [$inst getBBox]
+        check_size [$inst getName] [$box getDX] [$box getDY] {*}$fixed_die(partition)
         incr partitions
     }
     if {$partitions != 4} { fail "$partitions partitions, not 4" }
