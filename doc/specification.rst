@@ -1009,19 +1009,19 @@ registers use it, which at the top is the output of the top's own
 puts it on a chain of that clock. A fix therefore never changes the tree or
 the chains.
 
-Clusters are placed by the scan swap stage, after the floorplan has fixed
-the outline from the synthesized area, so neither the synthesized netlist
-nor the outline holds them. The cluster centres lie on a grid over the
-partition's core (pitch 26 um across and 27 um along it, 5 by 4) and over
-the top's centre column (pitch 27 um across and 39 um along it, 3 by 3),
-and the top has one more
-cluster in the north and in the south band on each side of the column, in
-boxes 26 um wide. The placer pulls some registers of the column out into
-those corners of the bands: tap adaptation capture registers north,
-towards the partitions' ``adapt_`` pins, and the upper bits of the answer
-delay line south, towards the ``fec_`` pins that carry the answer. In two
-runs without the band clusters such registers lay up to 31 um from the
-nearest column cluster. Every standard cell of a partition, and every cell
+Clusters are placed by the scan swap stage, after the floorplan's area
+sum, so neither the synthesized netlist nor the start utilization counts
+them. The cluster centres lie on a grid over the partition's core (pitch
+26 um across and 27 um along it, 5 by 4) and over the top's centre column
+(pitch 27 um across and 39 um along it, 3 by 3). The top has two more
+clusters in the north band and one more in the south band on each side of
+the column, in boxes 26 um wide. The placer pulls some registers of the
+column out into those corners of the bands: tap adaptation capture
+registers north, towards the partitions' ``adapt_`` pins, and the upper
+bits of the answer delay line south, towards the ``fec_`` pins that carry
+the answer. On the 127 um partitions the capture registers spread up to
+57 um east of the column, which one box a side left up to 42.8 um from the
+nearest cluster. Every standard cell of a partition, and every cell
 of the top's centre column, register block, phase loops, tap adaptation and
 logger, lies within 25 um of a cluster. A centre that falls on an SRAM, its
 halo or its hold-buffer band moves to the nearest free place. The rest of the top's bands holds no cluster. It holds
