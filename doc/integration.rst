@@ -48,7 +48,7 @@ Clock pin
 The chip's tree ends at the one ``clk`` pin. Inside the block the top's tree
 and each partition's own tree add the insertion delay, measured from the
 pin to the registers by the flat timing check on the final netlists and
-parasitics of both levels (release 1.4 run, ``make check-flat``):
+parasitics of both levels (release 1.5 run, ``make check-flat``):
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +57,11 @@ parasitics of both levels (release 1.4 run, ``make check-flat``):
      - ``clk`` registers
      - ``clk_adapt`` registers
    * - SS
-     - 459.8 to 524.5 ps
-     - 480.6 to 545.3 ps
+     - 527.3 to 606.2 ps
+     - 514.0 to 618.7 ps
    * - FF
-     - 269.7 to 316.7 ps
-     - 278.5 to 328.7 ps
+     - 323.1 to 356.4 ps
+     - 317.7 to 370.4 ps
 
 The top's timing models carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` as OpenSTA's write_timing_model wrote them, and
@@ -95,7 +95,7 @@ Scan
 operation. There are 36 chains: ``scan_in[8p+7:8p]`` and
 ``scan_out[8p+7:8p]`` are the 8 chains of ``u_part<p>`` (5 on ``clk`` of
 490 or 491 flops and 3 on ``clk_adapt`` of 374, spare flops included), and bits 32 to 35 are
-the top's 4 chains (2 of 505 flops on ``clk``, 2 of 322 and 323 on
+the top's 4 chains (2 of 507 flops on ``clk``, 2 of 323 and 324 on
 ``clk_adapt``, spare flops included). Every flop is a scan flop with only QN, so a chain with an
 odd number of flops passes its pattern inverted. The flow writes each
 chain's clock, length and ends to ``scan_chains.rpt`` beside each level's
@@ -123,9 +123,10 @@ which gives two rows of feed points per rail across the strip. The top's
 drop is judged with exactly those points as sources: on every M9 strap, 20 um
 above and below the strip's middle line, with the VDD straps 40 um apart and
 each VSS strap 20 um from its VDD neighbours. With those points the top's
-sign-off reads 1.58% on VDD and 2.15% on VSS, and each partition 0.33% and
-0.38% (release 1.4 run, on release 1.1's die of 531.360 x 107.460 um, whose 13 VDD
-and 14 VSS strap columns take 624 and 640 points). Because M9 is thin, the drop grows with the distance from a
+sign-off reads 1.49% on VDD and 1.99% on VSS, and each partition 0.22% and
+0.27% (release 1.5 run, on the die of 576.288 x 117.180 um, whose 14 VDD
+and 15 VSS strap columns take 672 and 704 points). Because M9 is thin, the
+drop grows with the distance from a
 strap point to the nearest feed point: a sparser bump plan, or bumps that
 land off the straps, needs the drop analysis to be repeated with the chip's
 own points as sources (``[power] sources`` of the top's sign-off
@@ -133,9 +134,8 @@ configuration, written by ``scripts/feed_points.tcl``), and may leave less
 than the 0.5% that the specification's 3% budget keeps in hand.
 
 At the workload run's activity and the typical corner the top's sign-off
-reports 113.41 mW for the whole block and the partition's 25.19 mW for each
-copy (release 1.4 run, the same as 1.3; 112.83 mW in release 1.2, 112.75 mW
-in release 1.1, and 128.45 mW and 28.8 mW in release 1.0). The SRAMs count as
+reports 114.14 mW for the whole block and the partition's 25.27 mW for each
+copy (release 1.5 run). The SRAMs count as
 1.2 mW per 128x64 and 1.5 mW per 256x64, the specification's estimates.
 
 SRAM views
@@ -251,7 +251,7 @@ Spare cells and metal-only changes
 From release 1.3 both levels carry clusters of spare cells (specification,
 Spare cells), so that a fix found after the base layers are made can be
 made in metal. The partition has 20 clusters of 41 cells (5.34 um2 each)
-and the top 13 clusters of 30 cells (3.43 um2 each). Instance names are
+and the top 15 clusters of 30 cells (3.43 um2 each). Instance names are
 ``spare_NN_CELL_K``, for example ``spare_07_NAND2x1_3`` is the third
 ``NAND2x1`` of cluster 7. Every logic input is tied low to a tie cell of its
 cluster (``spare_NN_TIELOx1_K``, net ``spare_NN_TIELOx1_K_net``) and every
@@ -268,12 +268,12 @@ level's own coordinates, in um), with the clock of their flops.
      - flops on ``clk_adapt``
    * - partition
      - ``spare_00`` to ``spare_19``, 5 by 4
-     - x at 10.9 to 13.9, 31.0, 55.9, 78.6 and 101.4, y at 8.9 to 12.2, 35.9, 59.4, and 83.2 to 86.7
-     - clusters 01, 06, 07 and 12, beside the window SRAMs and the engines
+     - x at 11.3 to 13.9, 36.3, 61.2, 86.2 and 111.2, y at 12.2 to 13.5, 39.4, 65.6, and 91.5 to 93.2
+     - clusters 05, 06, 07 and 13, beside the window SRAMs and the engines
    * - top
-     - ``spare_00`` to ``spare_08`` over the centre column, 3 by 3, and ``spare_09`` to ``spare_12`` in the bands beside it
-     - column: x at 244.8, 264.2 and 281.7, y at 18.1 and 88.3, and the middle row at x 259.1 to 267.9, y 53.2 to 54.0, between the log SRAMs; bands: x at 221.3 (west) and 303.9 (east), y at 103.7 (north, 09 and 10) and 2.7 (south, 11 and 12)
-     - clusters 01, 03, 04, 08, 09 and 10, beside the tap adaptation
+     - ``spare_00`` to ``spare_08`` over the centre column, 3 by 3, and ``spare_09`` to ``spare_14`` in the bands beside it
+     - column: x at 267.3, 286.6 and 304.2, y at 19.7 and 96.4, and the middle row at x 281.6 to 290.4, y 58.0 to 58.9, between the log SRAMs; north band (09 to 12): x at 219.1 and 245.1 (west) and 326.4 and 352.4 (east), y at 113.4; south band (13 and 14): x at 245.1 and 326.4, y at 2.7
+     - clusters 01, 03, 08 and 09 to 12, beside the tap adaptation
 
 The rest of the top's bands carries no cluster (specification, Spare
 cells).
@@ -295,11 +295,11 @@ block, and its partitions are unchanged.
 Open items
 ----------
 
-* The placed cell count is 185,233, of which 3,670 are spare cells,
+* The placed cell count is 186,121, of which 3,730 are spare cells,
   against the statement's estimate of about 117,000 (``signoff/pending``;
   specification, Planned size). What separates the two is the arithmetic
-  that the specification fixes, unit by unit, and releases 1.1 to 1.4 keep
-  the function of 1.0 but for freq_hold.
+  that the specification fixes, unit by unit, and releases 1.1 to 1.5 keep
+  the function of 1.0 but for freq_hold and the log status pointer.
 * The top's models' clock tree paths do not bound the insertion (Clock
   pin).
 * The SRAMs are the kit's stand-ins with typical views only, so the timing

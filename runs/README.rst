@@ -340,8 +340,38 @@ views are estimates.
      - +5.1 and +5.8 (sign-off), +5.1 (flat)
      - 0
      - 0 router
+   * - outline-dev-1
+     - iqse_partition
+     - fixed outline of RTL freeze, from scratch: sign-off failed electrical (one pin at 321.2 ps against 320 ps at SS) and record (outline moved)
+     - 42,321
+     - 5,634 (sign-off)
+     - +30.4 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0 router
+   * - outline-dev-2
+     - iqse_partition
+     - outline-dev-1 again from global route with a 20% slew margin: SIGNOFF PASS on 27 checks, figures recorded
+     - 42,362
+     - 5,639 (sign-off)
+     - +29.7 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 router
+   * - outline-dev-2
+     - iqse
+     - top on outline-dev-2's partition: SIGNOFF PASS on 28 checks, figures recorded; own checks passed but the floorplan check (three tap adaptation registers 26.8 to 42.8 um from a spare cluster)
+     - 16,443
+     - 2,085 (sign-off)
+     - +16.7 (sign-off), +36.4 (flat)
+     - 0
+     - +7.9 (sign-off), +8.8 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,
 clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst,
-release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst, release_1.3.rst, eco_freq_hold.rst and release_1.4.rst. Cell counts of the top are after detailed routing, without taps and fill.
+release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst, release_1.3.rst, eco_freq_hold.rst, release_1.4.rst and release_1.5.rst. Cell counts of the top are after detailed routing, without taps and fill.
