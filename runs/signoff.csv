@@ -8,18 +8,18 @@ iqse,bench_skew_range_y_milli,183
 iqse,bench_skew_x_milli,137
 iqse,bench_skew_y_milli,-93
 iqse,bench_symbols_per_cycle,16
-iqse,cell_area_um2,2084.95
+iqse,cell_area_um2,2107.07
 iqse,core_area_um2,65986.5
 iqse,die_area_um2,67529.4
 iqse,excepted_endpoints,0
 iqse,exceptions,1
-iqse,hold_slack_ns,0.007871
+iqse,hold_slack_ns,0.009437
 iqse,period_ns,1.1428
-iqse,power_mw,114.025
-iqse,setup_slack_ns,0.016726
+iqse,power_mw,114.145
+iqse,setup_slack_ns,0.028189
 iqse,synth_cells,11395
-iqse,timed_endpoints,10601
-iqse,wire_length_um,176227
+iqse,timed_endpoints,10613
+iqse,wire_length_um,180917
 iqse_eco,bench_cycles,12000
 iqse_eco,bench_loop_latency_cycles,16
 iqse_eco,bench_skew_range_mid_x_milli,2
