@@ -591,7 +591,8 @@ utilization. The partition's synthesis has shrunk since, because ABC now
 maps to a delay target, so the partition starts lower. Its cell area with
 scan (5,122.8 um2) and its two regfiles (561.8 um2) take 43.7% of the
 124.848 x 104.220 um core (13,011.7 um2), inside a 1.08 um margin on every
-side. The flow adds no cell to reach 53%. The top's centre column holds the
+side. The floorplan check, which also counts the 1,556 tap cells
+(45.4 um2), reads 44.0%. The flow adds no cell to reach 53%. The top's centre column holds the
 top's own logic and log SRAMs, and is never narrower than 55 um, which was
 planned for the log SRAMs and the loop logic, so it is 55.296 um on the
 0.432 um grid of the partitions' origins. The die is four partitions, two
@@ -605,7 +606,7 @@ channels and the column, with the bands above and below.
      - contents
    * - ``u_part0`` to ``u_part3``
      - 127.008 x 106.380 um each, R0
-     - one partition each, 43.7% utilization at the start
+     - one partition each, 44.0% utilization at the start
    * - channels between ``u_part0`` and ``u_part1``, and ``u_part2`` and ``u_part3``
      - 5.2 um
      - no cells
