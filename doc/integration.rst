@@ -65,15 +65,13 @@ parasitics of both levels (release 1.5 run, ``make check-flat``):
 
 The top's timing models carry ``min_clock_tree_path`` and
 ``max_clock_tree_path`` as OpenSTA's write_timing_model wrote them, and
-these do not bound the insertion above. In release 1.4's models the
-minimum exceeds the maximum on the rising edge at SS (446.2 against
-364.1 ps) and on both edges at FF (263.3 and 272.6 against 215.9 and
-224.0 ps). The partitions' trees and the top's own are inside the setup,
-hold and clock-to-output arcs, and the model comparison in ``make
-handoff`` times those with the attributes in place and passed. A chip-level clock
-latency or skew report that adds a block's clock tree paths must take the
-table above instead. Why write_timing_model gives these values was not
-traced.
+these do not cover the insertion above. At SS they give 343.3 and 427.6 ps
+on the rising edge, at FF 216.5 and 249.2 ps (release 1.5 run). The
+partitions' trees and the top's own are inside the setup, hold and
+clock-to-output arcs, and the model comparison in ``make handoff`` times
+those with the attributes in place and passed. A chip-level clock latency
+or skew report that adds a block's clock tree paths must take the table
+above instead. Why write_timing_model gives these values was not traced.
 
 Reset
 -----
@@ -235,12 +233,11 @@ with 5 fF loads; 150 ps transitions, 60 ps at the clocks and 20 fF loads;
 and, for the partition, the slowest transition and largest load that the
 top gives each pin (``build/handoff/model_vs_flat.rpt``; run record "Timing
 models against flat timing"). It fails where a model promises more than
-1.0 ps more slack than flat timing. In releases 1.3 and 1.4, whose models
-carry a 2 ps margin on every arc, no bit is optimistic (every one at least
-0.8 ps pessimistic), and the largest pessimism is 40.3 ps at SS, on the
-partition's ``adapt_tap_data`` inputs behind the SDC's BUFx2. Release 1.2,
-without the margin, stayed within 0.9 ps optimistic and 38.6 ps
-pessimistic. The chip needs no margin for the models within their
+1.0 ps more slack than flat timing. With the 2 ps margin on every arc no
+bit is optimistic (every one at least 1.0 ps pessimistic), and the largest
+pessimism is 42.9 ps at SS, on the partition's ``adapt_tap_data``,
+``scan_en`` and ``scan_in`` inputs against ``clk_adapt`` behind the SDC's
+BUFx2 (release 1.5 run). The chip needs no margin for the models within their
 tables (transitions up to 320 ps, clock transitions up to 100 ps, loads up
 to 100 fF) with 5% derates. Beyond them the analysis extrapolates, which
 was not compared.

@@ -370,6 +370,16 @@ views are estimates.
      - +7.9 (sign-off), +8.8 (flat)
      - 0
      - 0 router
+   * - release-1.5
+     - both
+     - release run from an empty build at 6ec3a70: SIGNOFF PASS on the partition (28 checks) and every own check; the top passed 28 checks and failed record against the development run's rows; recorded again and signed off again at 8b8d444 in the same build: SIGNOFF PASS on 28 and 29 checks; make handoff 18 passed, no model bit optimistic
+     - 4 x 42,362 and 16,673
+     - 5,639 and 2,107 (sign-off)
+     - +29.7 and +28.2 (sign-off), +28.2 (flat)
+     - 0
+     - +8.8 and +9.4 (sign-off), +8.8 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,

@@ -13,8 +13,12 @@ hardened partitions (`iqse_partition`, `u_part0` to `u_part3`) and a top
 
 ![iqse routed, release 1.5, spare cells in magenta](runs/release_1.5_top.png)
 
-**Release 1.5** is commit @@COMMIT, built by `make signoff` and `make
+**Release 1.5** is commit 8b8d444, built by `make signoff` and `make
 handoff` from a fresh clone, and it is signed off (runs/release_1.5.rst).
+The release run's first sign-off of the top failed only `record`, against
+figures recorded before the last floorplan change. Once they were recorded
+from the run itself, `make signoff` in the same build gave SIGNOFF PASS at
+both levels and passed every own check.
 It lays out both levels again on the outline fixed at RTL freeze, with
 every pin where that outline puts it, and its top RTL has two changes
 against release 1.4's function. The `LOG_STATUS` entry pointer now moves
@@ -56,7 +60,7 @@ are estimates.
 | clock | 875 MHz at SS, 0.63 V, 100 C, 35/8 ps uncertainty, 5% OCV | partition: setup +29.7 ps (SS), hold +8.8 ps (FF); top: setup +28.2 ps (SS), hold +9.4 ps (FF) | partition +30.1 and +5.1 ps; top +12.1 and +5.8 ps | sign-off of both levels |
 | flat timing, both levels | met in both modes at SS and FF | setup +28.2 ps (SS); hold +23.4 ps (SS), +8.8 ps (FF) | setup +12.1 ps (SS); hold +23.1 ps (SS), +5.1 ps (FF) | `make check-flat` |
 | skew between the levels | partition registers within 20 ps of the top's at FF | -14.0 to +8.0 ps on both clocks; each partition's clock pins 3.0 to 3.3 ps apart | -8.7 to +16.6 ps; clock pins 5.1 to 5.3 ps apart | `make check-flat` |
-| timing models | never optimistic against flat timing (at most +1.0 ps on any bit), at most 50 ps pessimistic at SS | @@MODELS | none optimistic, at most 40.3 ps pessimistic at SS | `make handoff` |
+| timing models | never optimistic against flat timing (at most +1.0 ps on any bit), at most 50 ps pessimistic at SS | none optimistic (every bit at least 1.0 ps pessimistic), at most 42.9 ps pessimistic at SS; 0 of 26,688 checks failing | none optimistic, at most 40.3 ps pessimistic at SS | `make handoff` |
 | outline | a strip about 5:1, fixed at RTL freeze: die 576.288 x 117.180 um (67,529 um2), partitions 127.008 x 106.380 um | 576.288 x 117.180 um (4.92:1) and 127.008 x 106.380 um, `die_area_um2` goals met at both levels (67,529.4 and 13,511.1 um2) | **missed**: 531.360 x 107.460 um, partitions 115.776 x 96.660 um | `signoff`, goals; floorplan check |
 | partition utilization | 53% at start | 44.0% at start, 48.0% routed: the fixed outline holds a netlist that has shrunk since RTL freeze, and no cell is added | 52.9% on its own smaller outline | floorplan check, partition sign-off |
 | channels between partitions | at most 10 um | 5.2 um | 5.2 um | floorplan |
@@ -74,7 +78,7 @@ are estimates.
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation, spare flops included | the same | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 93.3% and 100% by the locked bench, 96.7% and 100% with the own benches | the same | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.3% by the locked bench, 99.5% with the own benches; partition 100% and 98.4% | the same | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | @@SIGNOFF | SIGNOFF PASS (27 and 30 checks) and every own check at d3a28d0 in 2 h 0 min | runs/release_1.5.rst |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS (28 and 29 checks) and every own check in a build from an empty `build/` at 6ec3a70, signed off again at 8b8d444, which only renews the top's recorded figures | SIGNOFF PASS (27 and 30 checks) and every own check at d3a28d0 in 2 h 0 min | runs/release_1.5.rst |
 
 The placed cell count is about one and a half times the estimate. The unit
 sizes record (runs/unit_sizes.rst) breaks both levels down by unit beside
@@ -123,10 +127,12 @@ Open:
   can change an output, but no tool proved it (runs/mutant_survivors.rst);
 - no ATPG pattern set has been made;
 - the top's timing models carry clock tree paths, as OpenSTA's
-  write_timing_model writes them, that do not bound the block's insertion
-  delay (minimum above maximum at SS rise and at FF in release 1.4, @@CTP);
-  the model comparison passed with them in place (integration notes, Clock
-  pin);
+  write_timing_model writes them, that do not cover the block's insertion
+  delay (343.3 to 427.6 ps on the rising edge at SS, against 527.3 to
+  606.2 ps at the clk registers); in release 1.4 the minimum even exceeded the
+  maximum. The model comparison passed with them in place, and a chip-level
+  latency report must take the insertion table of the integration notes
+  (Clock pin); why write_timing_model gives these values was not traced;
 - release 1.4's ECO files stay in the tree unused (`eco/`,
   `signoff/iqse_eco.toml`, `scripts/eco_trial.tcl`, release 1.3's final top
   DEF gzipped in `eco/base`, and runs/signoff.csv's `iqse_eco` rows); the
