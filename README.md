@@ -78,7 +78,7 @@ are estimates.
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation, spare flops included | the same | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 93.3% and 100% by the locked bench, 96.7% and 100% with the own benches | the same | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.3% by the locked bench, 99.5% with the own benches; partition 100% and 98.4% | the same | `signoff`, coverage, in CI |
-| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS (28 and 29 checks) and every own check in a build from an empty `build/` at 6ec3a70, signed off again at 8b8d444, which only renews the top's recorded figures | SIGNOFF PASS (27 and 30 checks) and every own check at d3a28d0 in 2 h 0 min | runs/release_1.5.rst |
+| sign-off | SIGNOFF PASS at both levels and every own check, from a clean `make signoff` | SIGNOFF PASS (28 and 29 checks) and every own check in a build from an empty `build/` at 6ec3a70, signed off again in that build at 8b8d444, whose changes reach no flow stage (the top's recorded figures, documents) | SIGNOFF PASS (27 and 30 checks) and every own check at d3a28d0 in 2 h 0 min | runs/release_1.5.rst |
 
 The placed cell count is about one and a half times the estimate. The unit
 sizes record (runs/unit_sizes.rst) breaks both levels down by unit beside
