@@ -60,7 +60,8 @@
     "seconds": 10,
     "plusargs": [
       "+test=log_status_reads",
-      "+test=log_status_contention"
+      "+test=log_status_contention",
+      "+test=log_interval"
     ],
     "timescale": "1ns/1ps"
   },

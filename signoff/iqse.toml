@@ -50,7 +50,7 @@ plusargs = ["+test=freq_hold", "+test=freq_hold_reset"]
 top = "iqse_log_status_tb"
 files = ["tb/iqse_log_status_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=log_status_reads", "+test=log_status_contention"]
+plusargs = ["+test=log_status_reads", "+test=log_status_contention", "+test=log_interval"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,5 @@
-// Self-checking testbench of iqse for the LOG_STATUS pointer against the log writes
+// Self-checking testbench of iqse for the LOG_STATUS pointer against the log
+// writes, and for the entries that the logging interval selects
 `timescale 1ns/1ps
 
 module iqse_log_status_tb;
@@ -249,6 +250,8 @@ module iqse_log_status_tb;
   int        wraps_pinned;
   int        entries_logged;
   int        entries_dropped;
+  int        updates_not_due;
+  bit [63:0] enable_offsets;
   int        tap_log_last;
   int        error_log_last;
   int        both_logs_last;
@@ -312,6 +315,8 @@ module iqse_log_status_tb;
     if (relative >= 2 * WINDOW && relative % WINDOW == ENTRY_DUE && adapt_enable && log_enable) begin
       due = log_count % (1 << interval) == 0;
       log_count++;
+      if (!due)
+        updates_not_due++;
       if (due && waiting) begin
         overflow = 1'b1;
         entries_dropped++;
@@ -441,8 +446,11 @@ module iqse_log_status_tb;
       ADDRESS_CONTROL: begin
         if (data[2])
           check_failed(cycle, "the case requests a restart, which this bench does not follow");
-        if (data[1] && !log_enable)
+        if (data[1] && !log_enable) begin
           log_count = 0;
+          if (interval != 4'd0)
+            enable_offsets[offset_of(input_cycle)] = 1'b1;
+        end
         adapt_enable = data[0];
         log_enable = data[1];
       end
@@ -590,6 +598,8 @@ module iqse_log_status_tb;
   endtask
 
   task automatic judge_coverage();
+    $display("updates with logging on and no entry due %0d, logging turned on with an interval above 0 at %0d window offsets",
+             updates_not_due, $countones(enable_offsets));
     $display("entries logged %0d, dropped %0d, last word on the tap log %0d, on the error log %0d, on both %0d",
              entries_logged, entries_dropped, tap_log_last, error_log_last, both_logs_last);
     $display("LOG_STATUS reads %0d: %0d while words waited, %0d between due and offer, %0d moves and %0d wraps pinned to an edge, %0d with overflow",
@@ -612,6 +622,13 @@ module iqse_log_status_tb;
       require(word_changes >= 8, "too few log words seen to change");
       require(tap_log_last > 0 && error_log_last > 0, "not every log took an entry's last word");
       require(entries_dropped == 1 && overflow_reads > 0, "no dropped entry seen in LOG_STATUS");
+    end
+    if (test_name == "log_interval") begin
+      require(entries_logged >= 16 && entries_dropped == 0, "too few entries logged, or one dropped");
+      require(updates_not_due >= 40, "too few updates with logging on and no entry due");
+      require($countones(enable_offsets) >= 6, "logging turned on with an interval above 0 at too few window offsets");
+      require(status_reads >= 64, "too few LOG_STATUS reads");
+      require(reads_after_report >= 128, "too few log reads after LOG_STATUS reported their entry");
     end
   endtask
 
@@ -643,6 +660,8 @@ module iqse_log_status_tb;
     wraps_pinned = 0;
     entries_logged = 0;
     entries_dropped = 0;
+    updates_not_due = 0;
+    enable_offsets = '0;
     tap_log_last = 0;
     error_log_last = 0;
     both_logs_last = 0;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the log status pointer cases of iqse into tests/cases/ from fixed seeds."""
+"""Write the log status pointer and logging interval cases of iqse into tests/cases/ from fixed seeds."""
 
 import argparse
 import sys
@@ -244,9 +244,100 @@ def check_contention(case):
     return figures
 
 
+# The interval case: logging is turned on at a spread of window offsets and
+# with intervals 1 to 4, and turned off again after 2^interval + 2 updates, so
+# that each run logs the first update after the enable and the 2^interval-th
+# after it, and no other. LOG_STATUS is read at T + 50 of every window, after
+# the words of an entry due at T + 44 are in, and every entry is read back at
+# the end with logging off. (interval, offset of the enabling write)
+INTERVAL_RUNS = ((1, 49), (2, 3), (2, 58), (3, 10), (3, 51), (4, 62), (1, 12), (4, 7))
+STATUS_OFFSET = 50
+DISABLE_OFFSET = 52
+
+
+def interval():
+    case = LogCase("log_interval", skewed_link(2323))
+    start(case, mu=WORKING_GAIN)
+    case.write(ADDR_CONTROL, ADAPT_ENABLE)
+    requests = {case.at(2, 0): (model.ADDR_LOG_CONTROL, INTERVAL_RUNS[0][0])}
+    case.interval_runs = []
+    window = 2
+    for index, (interval_value, offset) in enumerate(INTERVAL_RUNS):
+        # the enabling write in cycle T + offset acts at edge T + offset + 2; an
+        # update's entry falls due at T + 44
+        first = window if offset + 2 < model.UPDATE_COMPLETE else window + 1
+        last = first + (1 << interval_value) + 1
+        enable = case.at(window, offset)
+        disable = case.at(last, DISABLE_OFFSET)
+        requests[enable] = (ADDR_CONTROL, ADAPT_ENABLE | LOG_ENABLE)
+        requests[disable] = (ADDR_CONTROL, ADAPT_ENABLE)
+        # LOG_CONTROL takes the next run's interval while logging is off
+        following = INTERVAL_RUNS[index + 1][0] if index + 1 < len(INTERVAL_RUNS) else 0
+        requests[disable + 1] = (model.ADDR_LOG_CONTROL, following)
+        case.interval_runs.append((interval_value, enable, disable))
+        window = last + 1
+    for status_window in range(2, window + 1):
+        requests.setdefault(case.at(status_window, STATUS_OFFSET), (ADDR_LOG_STATUS, STATUS))
+    case.status_reads = []
+    for cycle in sorted(requests):
+        address, data = requests[cycle]
+        case.until(cycle)
+        if data == STATUS:
+            case.status_reads.append(case.read(ADDR_LOG_STATUS))
+        else:
+            case.write(address, data)
+    case.until(case.at(window + 1, 2))
+    entries = 2 * len(INTERVAL_RUNS)
+    case.entry_reads = [case.read(address) for entry in range(entries)
+                        for memory in (0, ERROR_LOG) for address in entry_halves(entry, memory)]
+    case.data(16)
+    return case
+
+
+def check_interval(case):
+    values = read_values(case)
+    assert not events_of(case, "log_drop")
+    updates = [edge for edge, _ in events_of(case, "update")]
+    logged = dict(events_of(case, "log_entry"))
+    expected_entries = []
+    figures = {}
+    for index, (interval_value, enable, disable) in enumerate(case.interval_runs):
+        # the write of cycle n acts at edge n + 2
+        run_updates = [edge for edge in updates if enable + 2 < edge < disable + 2]
+        assert len(run_updates) == (1 << interval_value) + 2, (interval_value, len(run_updates))
+        due = [edge for edge in run_updates if edge in logged]
+        assert due == [run_updates[0], run_updates[1 << interval_value]], (interval_value, due)
+        for edge in due:
+            expected_entries.append((edge, updates.index(edge) + 1))
+        figures[f"run_{index}"] = {"interval": interval_value,
+                                   "enable_offset": case.window_of(enable)[1],
+                                   "updates": len(run_updates),
+                                   "logged_update_numbers": [updates.index(edge) + 1 for edge in due]}
+    assert [logged[edge] for edge, _ in expected_entries] == list(range(len(expected_entries)))
+    assert len(logged) == len(expected_entries)
+
+    # LOG_STATUS at T + 50 counts every entry due at T + 44 of that window or before
+    for cycle in case.status_reads:
+        count = sum(1 for edge, _ in expected_entries if edge <= cycle)
+        assert values[cycle] == count, (case.window_of(cycle), values[cycle], count)
+
+    # each entry reads back as the model wrote it, and its tap words carry
+    # UPDATES[3:0] after the update that it logged
+    read_at = {(case.packets[cycle] >> 32) & 0x7FF: cycle for cycle in case.entry_reads}
+    for entry, (_, number) in enumerate(expected_entries):
+        for address in entry_halves(entry, 0) + entry_halves(entry, ERROR_LOG):
+            assert values[read_at[address]] == written_half(case, address), hex(address)
+        for address in entry_halves(entry, 0)[1::2]:
+            assert values[read_at[address]] >> 28 == number % 16, (entry, hex(address))
+    figures.update(entries=len(expected_entries), status_reads=len(case.status_reads),
+                   entry_reads=len(case.entry_reads))
+    return figures
+
+
 CASES = {
     "log_status_reads": (reads, check_reads),
     "log_status_contention": (contention, check_contention),
+    "log_interval": (interval, check_interval),
 }
 
 
