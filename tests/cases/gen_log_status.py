@@ -295,7 +295,6 @@ def interval():
 
 
 def check_interval(case):
-    values = read_values(case)
     assert not events_of(case, "log_drop")
     updates = [edge for edge, _ in events_of(case, "update")]
     logged = dict(events_of(case, "log_entry"))
@@ -317,6 +316,7 @@ def check_interval(case):
     assert len(logged) == len(expected_entries)
 
     # LOG_STATUS at T + 50 counts every entry due at T + 44 of that window or before
+    values = read_values(case)
     for cycle in case.status_reads:
         count = sum(1 for edge, _ in expected_entries if edge <= cycle)
         assert values[cycle] == count, (case.window_of(cycle), values[cycle], count)
