@@ -384,4 +384,4 @@ views are estimates.
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,
 clean_signoff_e083ed5.rst, abc_period.rst, model_vs_flat.rst, mutant_survivors.rst,
-release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst, release_1.3.rst, eco_freq_hold.rst, release_1.4.rst and release_1.5.rst. Cell counts of the top are after detailed routing, without taps and fill.
+release_1.0.rst, eco_drt1231.rst, release_1.1.rst, release_1.2.rst, release_1.3.rst, eco_freq_hold.rst, release_1.4.rst, release_1.5.rst and log_interval.rst. Cell counts of the top are after detailed routing, without taps and fill.
