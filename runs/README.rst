@@ -380,6 +380,16 @@ views are estimates.
      - +8.8 and +9.4 (sign-off), +8.8 (flat)
      - 0
      - 0 router
+   * - log-interval
+     - both
+     - make signoff from an empty build at 702a2ff, release 1.5's RTL and flow with the log status bench's log_interval case: SIGNOFF PASS on 28 and 29 checks, record passed against release 1.5's rows, the case passed in bench and in gatesim on both top netlists, every own check passed
+     - 4 x 42,362 and 16,673
+     - 5,639 and 2,107 (sign-off)
+     - +29.7 and +28.2 (sign-off), +28.2 (flat)
+     - 0
+     - +8.8 and +9.4 (sign-off), +8.8 (flat)
+     - 0
+     - 0 router
 
 The records of the runs that decided something are in this folder:
 placement.rst, routing.rst, top_routing.rst, top_closure.rst, clean_signoff.rst, unit_sizes.rst,

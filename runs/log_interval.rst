@@ -115,9 +115,30 @@ A model whose count does not return to 0 when logging is turned on stops
 the generator at run 1 with one entry logged in place of two (model changed
 outside the tree, the case files not written).
 
+Sign-off with the new case
+--------------------------
+
+``make signoff`` ran from a fresh clone of 702a2ff with an empty build
+(02:08:51 to 04:57:48 UTC, 8 threads). The RTL and the flow are those of
+release 1.5, and the sign-off figures of both levels came out equal to the
+release run's, so ``record`` passed against the rows of 8b8d444. The later
+commits of this change reorder the generator's assertions and touch
+documents only, and the case files they write are byte-identical.
+
+.. code-block:: text
+
+    SIGNOFF PASS iqse_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iqse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS  bench        6 of 6 items passed, 29 s      (iqse_log_status)
+    PASS  gatesim      6 of 6 items passed, 45 s      (iqse_log_status)
+    signoff: every level and check passed
+
+In gatesim, log_interval compared 11,387 masked groups with 0 mismatches
+and passed on the top's synthesized and final netlists. ``make handoff``
+was not run, since no layout input changed.
+
 Not checked
 -----------
 
-The case was run on the RTL only here. Its run in gatesim on the top's
-netlists is part of ``make signoff`` (see the run table). Intervals above 4
-are not exercised, and no run changes the interval while logging is on.
+Intervals above 4 are not exercised, and no run changes the interval while
+logging is on.

@@ -75,7 +75,7 @@ are estimates.
 | skew readout | within 0.03 symbol for skews up to 0.2, at a noise of 1.0 per component in input LSBs (SNR about 25 dB); the estimate reads lower at more noise | +0.137 and -0.093 for +0.150 and -0.100; +0.002 and 0.000 for 0; -0.186 and +0.183 for -0.200 and +0.200 | the same | `signoff`, bench, skew and skew_range |
 | frequency hold | `CONTROL[3]` as the interface states it | freq_hold bench passed on the RTL and, in gatesim, on both top netlists | the same, as a metal-only change | `signoff`, freq_hold bench |
 | log status | `LOG_STATUS` counts an entry at the edge that writes its last word (specification, Logger) | log status bench passed on the RTL and, in gatesim, on both top netlists; it fails on release 1.4's logger | counted it at the edge that took it into the buffer | `signoff`, log status bench |
-| log interval | an entry at every 2^interval-th applied update after logging is turned on, the first included (specification, Logger) | the log status bench's log_interval case passed on the RTL at 702a2ff; it fails with the count's increment condition inverted, which every earlier case passed (runs/log_interval.rst) | not tested with logging turned on at more than one phase | `signoff`, log status bench |
+| log interval | an entry at every 2^interval-th applied update after logging is turned on, the first included (specification, Logger) | the log status bench's log_interval case passed on the RTL and, in gatesim, on both top netlists (`make signoff` from an empty build at 702a2ff, SIGNOFF PASS at both levels); it fails with the count's increment condition inverted, which every earlier case passed (runs/log_interval.rst) | not tested with logging turned on at more than one phase | `signoff`, log status bench |
 | scan | full scan, 8 chains a partition, 4 in the top | every chain flushed in simulation, spare flops included | the same | `make check-scan` |
 | mutants | 85% and 70% by each level's own bench | partition 93.3% and 95.0%; top 93.3% and 100% by the locked bench, 96.7% and 100% with the own benches | the same | `signoff`, mutants |
 | coverage | 90% of lines and branches | top 100% and 99.3% by the locked bench, 99.5% with the own benches; partition 100% and 98.4% | the same | `signoff`, coverage, in CI |
