@@ -4,8 +4,8 @@ Logging interval
 The logger counts the applied tap updates while logging is on and logs an
 update when the count before it is a multiple of 2^interval, so the first
 update after logging is turned on is always logged (specification, Logger).
-A one-line fault in that count passed every test in CI at 375cd2f. We
-invert the count's increment condition in ``iqse_logger``:
+Every case except log_interval passes with a one-line fault in that count,
+the count's increment condition inverted in ``iqse_logger``:
 
 .. code-block:: verilog
 
